@@ -451,6 +451,12 @@ RC set for M5 and large buffers to meet 300 ps. Synthesis gives one clock gate t
 some with over 500 flops, so each gate is cloned to drive at most 24 flops that lie together, and
 the gates become leaves of one balanced tree (230 to 292 ps and 62 ps of skew in run 9).
 
+The engine's input register, 664 registers of beat data, descriptor and fields, takes every cycle
+and has no clock gate. Each of its fields is read only while ``beat_valid`` is set. At line rate
+``in_valid`` is high on nearly every cycle, so a gate saves little, and as the gates' enable it
+arrived after their clock: 70.6 ps short at SS in run 15, and 72.0 ps short with buffered enable
+trees in trial 15.
+
 The ``clk_lite`` registers do not all sit at the south end of the west column. Placement spreads
 them along the south half of the strip up to about 210 um from the west edge, and their tree
 spans that length.
@@ -458,7 +464,9 @@ spans that length.
 Power grid and IR drop
 ----------------------
 
-The engine has M1 rails and M5 vertical and M6 horizontal straps, denser over the CRC unit. M5
+The engine has M1 and M2 rails, M5 vertical straps at a pitch of 2.7 um and M6 horizontal straps
+at 5.4 um. At a 5.4 um M5 pitch the worst drop was 0.47% (run 15), on an M1 rail halfway between
+two via stacks under a large clock buffer. M5
 and M6 cross the macros, whose supply pins are on M4. The top repeats the lower grid in its own
 regions, lays M7 straps at a pitch of at most 20 um over everything, landing on the engine's M6
 pins, and adds an M8 and M9 mesh. Bumps stand on a 50 um pitch over the whole outline with VDD

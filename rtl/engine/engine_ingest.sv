@@ -77,19 +77,20 @@ module engine_ingest #(
     end
   end
 
+  // Take every beat's fields without an enable
+  // Each field is read only with beat_valid, and beat_desc only with
+  // beat_valid and beat_first. At line rate in_valid is high on nearly every
+  // cycle, so a gate would save little, and as the enable of the clock gates
+  // of these 664 registers it arrived after the gates' clock.
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      beat_first <= in_first;
-      beat_last  <= in_last;
-      beat_count <= in_count;
-      beat_slot  <= slot_pointer;
-      beat_frame <= frame_pointer;
-      beat_index <= next_index;
-      write_data <= in_data;
-      if (in_first) begin
-        beat_desc <= in_desc;
-      end
-    end
+    beat_first <= in_first;
+    beat_last  <= in_last;
+    beat_count <= in_count;
+    beat_slot  <= slot_pointer;
+    beat_frame <= frame_pointer;
+    beat_index <= next_index;
+    write_data <= in_data;
+    beat_desc  <= in_desc;
   end
 
   // Count slots once their staging write is issued
