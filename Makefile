@@ -109,12 +109,12 @@ orfs_routing = $(call orfs,$(1),$(2),DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/rou
 DETAIL_ROUTE_SCRIPTS = $(FLOW_SCRIPTS)/detail_route.tcl
 DETAILED_ROUTE_END_ITERATION ?= 64
 
-# detail_route DESIGN
+# detail_route DESIGN [VARIABLE=VALUE ...]
 define detail_route
 key=$$( { cat $(call stamp,$(1),grt); sha256sum $(PROJECT_ROOT)/flow/$(1)/routing.mk $(DETAIL_ROUTE_SCRIPTS) | cut -d' ' -f1; } \
 	  | sha256sum | cut -c1-16 ); \
 	$(call orfs_routing,$(1),run,RUN_SCRIPT=$(FLOW_SCRIPTS)/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route \
-	  DETAILED_ROUTE_KEY=$$key DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION))
+	  DETAILED_ROUTE_KEY=$$key DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION) $(2))
 endef
 
 ENGINE_STITCH_INPUTS = $(FLOW_SCRIPTS)/prepare_cts.tcl \
@@ -149,24 +149,50 @@ engine-grt: engine-cts
 engine-route: engine-grt
 	$(call stage,csum_engine,route,$(ENGINE_ROUTE_INPUTS),grt,$(call results,csum_engine)/5_route.odb,\
 	  $(call detail_route,csum_engine) && \
-	  $(call orfs_routing,csum_engine,do-5_3_fillcell do-5_route do-5_route.sdc),\
+	  $(call orfs_routing,csum_engine,do-5_3_fillcell do-5_route do-5_route.sdc) && \
+	  cp $(call results,csum_engine)/5_route.odb $(call results,csum_engine)/5_route_routed.odb,\
 	  end iteration $(DETAILED_ROUTE_END_ITERATION))
 
 engine-finish: engine-route
 	$(call stage,csum_engine,finish,$(ENGINE_FINISH_INPUTS),route,$(call results,csum_engine)/6_final.gds,\
 	  $(call orfs_routing,csum_engine,do-finish do-gds))
 
-# One session a corner, so that each view gets its own corner's delays
-engine-abstract: engine-finish
-	$(call stage,csum_engine,abstract,$(ENGINE_ABSTRACT_INPUTS),finish,$(FLOW_BUILD)/csum_engine/abstract/csum_engine.lef,\
+# Views from global routing
+# The top is synthesized, placed, stitched, given its tree and routed on
+# these, while the engine is routed in detail, and is repaired on the final
+# views in its ECO stage. One session a corner, so that each view gets its
+# own corner's delays.
+ENGINE_EARLY_DIR = $(FLOW_BUILD)/csum_engine/abstract_grt
+ENGINE_FINAL_DIR = $(FLOW_BUILD)/csum_engine/abstract
+
+.PHONY: engine-views-grt
+engine-views-grt: engine-grt
+	$(call stage,csum_engine,views_grt,$(ENGINE_ABSTRACT_INPUTS),grt,$(ENGINE_EARLY_DIR)/csum_engine.lef,\
+	  rm -rf $(ENGINE_EARLY_DIR) && \
 	  for corner in slow typical fast; do \
-	    $(call orfs,csum_engine,run,RUN_SCRIPT=$(FLOW_SCRIPTS)/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(FLOW_BUILD)/csum_engine/abstract); \
+	    $(call orfs,csum_engine,run,RUN_SCRIPT=$(FLOW_SCRIPTS)/abstract.tcl RUN_LOG_NAME_STEM=abstract_grt_$$corner ABSTRACT_SOURCE=grt ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(ENGINE_EARLY_DIR)) || exit 1; \
 	  done)
+
+# The final views, whose LEF must be the one that the top was built on
+engine-abstract: engine-finish engine-views-grt
+	$(call stage,csum_engine,abstract,$(ENGINE_ABSTRACT_INPUTS),finish,$(ENGINE_FINAL_DIR)/csum_engine.lef,\
+	  rm -rf $(ENGINE_FINAL_DIR) && \
+	  for corner in slow typical fast; do \
+	    $(call orfs,csum_engine,run,RUN_SCRIPT=$(FLOW_SCRIPTS)/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner ABSTRACT_SOURCE=final ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(ENGINE_FINAL_DIR)) || exit 1; \
+	  done && \
+	  if ! cmp $(ENGINE_FINAL_DIR)/csum_engine.lef $(ENGINE_EARLY_DIR)/csum_engine.lef; then \
+	    echo "engine-abstract: the routed engine's LEF differs from the one that the top was built on"; exit 1; \
+	  fi)
 
 TOP_NETLIST_INPUTS = $(TOP_RTL) \
 	$(PROJECT_ROOT)/flow/marina_csum/config.mk \
 	$(FLOW_SCRIPTS)/synth.tcl \
-	$(FLOW_BUILD)/csum_engine/abstract/csum_engine.lef
+	$(ENGINE_EARLY_DIR)/csum_engine.lef
+
+# The top's stages up to detailed routing read the engine's early views
+orfs_top = $(call orfs,marina_csum,$(1),ENGINE_ABSTRACT=$(ENGINE_EARLY_DIR) $(2))
+orfs_top_late = $(call orfs_late,marina_csum,$(1),ENGINE_ABSTRACT=$(ENGINE_EARLY_DIR) $(2))
+orfs_top_routing = $(call orfs_routing,marina_csum,$(1),ENGINE_ABSTRACT=$(ENGINE_EARLY_DIR) $(2))
 TOP_SYNTH_INPUTS = $(PROJECT_ROOT)/flow/constraints/marina_csum_func.sdc
 TOP_FLOORPLAN_INPUTS = $(PROJECT_ROOT)/flow/marina_csum/config.mk \
 	$(FLOW_SCRIPTS)/scan_swap.tcl \
@@ -180,27 +206,27 @@ TOP_PLACE_INPUTS = $(PROJECT_ROOT)/flow/marina_csum/config.mk \
 	$(PROJECT_ROOT)/flow/constraints/marina_csum_shift.sdc
 
 .PHONY: top-synth top-floorplan top-place
-top-synth: engine-abstract
+top-synth: engine-views-grt
 	$(call stage,marina_csum,netlist,$(TOP_NETLIST_INPUTS),,$(call results,marina_csum)/1_2_yosys.v,\
-	  $(call orfs,marina_csum,do-yosys-canonicalize do-yosys))
+	  $(call orfs_top,do-yosys-canonicalize do-yosys))
 	$(call stage,marina_csum,synth,$(TOP_SYNTH_INPUTS),netlist,$(call results,marina_csum)/1_synth.odb,\
 	  cp $(TOP_SYNTH_INPUTS) $(call results,marina_csum)/1_2_yosys.sdc && \
-	  $(call orfs,marina_csum,do-1_synth))
+	  $(call orfs_top,do-1_synth))
 
 top-floorplan: top-synth
 	$(call stage,marina_csum,floorplan,$(TOP_FLOORPLAN_INPUTS),synth,$(call results,marina_csum)/2_floorplan.odb,\
-	  $(call orfs,marina_csum,do-floorplan))
+	  $(call orfs_top,do-floorplan))
 
 top-place: top-floorplan
 	$(call stage,marina_csum,place,$(TOP_PLACE_INPUTS),floorplan,$(call results,marina_csum)/3_6_place_repair_timing.odb,\
-	  $(call orfs,marina_csum,do-place do-3_6_place_repair_timing) && \
-	  $(call orfs,marina_csum,run,RUN_SCRIPT=$(FLOW_SCRIPTS)/check_placed.tcl RUN_LOG_NAME_STEM=3_check_func CHECK_MODE=func) && \
-	  $(call orfs,marina_csum,run,RUN_SCRIPT=$(FLOW_SCRIPTS)/check_placed.tcl RUN_LOG_NAME_STEM=3_check_shift CHECK_MODE=shift))
+	  $(call orfs_top,do-place do-3_6_place_repair_timing) && \
+	  $(call orfs_top,run,RUN_SCRIPT=$(FLOW_SCRIPTS)/check_placed.tcl RUN_LOG_NAME_STEM=3_check_func CHECK_MODE=func) && \
+	  $(call orfs_top,run,RUN_SCRIPT=$(FLOW_SCRIPTS)/check_placed.tcl RUN_LOG_NAME_STEM=3_check_shift CHECK_MODE=shift))
 
 # The engine's timing views count from the clock tree on: placement takes
 # the abstract's pins and outline only.
-ENGINE_VIEWS = $(FLOW_BUILD)/csum_engine/abstract/csum_engine_slow.lib \
-	$(FLOW_BUILD)/csum_engine/abstract/csum_engine_fast.lib
+ENGINE_VIEWS = $(ENGINE_EARLY_DIR)/csum_engine_slow.lib \
+	$(ENGINE_EARLY_DIR)/csum_engine_fast.lib
 TOP_STITCH_INPUTS = $(ENGINE_VIEWS) $(FLOW_SCRIPTS)/prepare_cts.tcl $(FLOW_SCRIPTS)/clock_trunk.tcl \
 	$(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/clock_gate_split.tcl \
 	$(FLOW_SCRIPTS)/fanout_tree.tcl \
@@ -218,23 +244,27 @@ TOP_FINISH_INPUTS = $(PROJECT_ROOT)/flow/marina_csum/route.mk \
 .PHONY: top-stitch top-cts top-grt top-route top-finish
 top-stitch: top-place
 	$(call stage,marina_csum,stitch,$(TOP_STITCH_INPUTS),place,$(call results,marina_csum)/3_place.odb,\
-	  $(call orfs_late,marina_csum,run,RUN_SCRIPT=$(FLOW_SCRIPTS)/prepare_cts.tcl RUN_LOG_NAME_STEM=3_7_prepare_cts))
+	  $(call orfs_top_late,run,RUN_SCRIPT=$(FLOW_SCRIPTS)/prepare_cts.tcl RUN_LOG_NAME_STEM=3_7_prepare_cts))
 
 top-cts: top-stitch
 	$(call stage,marina_csum,cts,$(TOP_CTS_INPUTS),stitch,$(call results,marina_csum)/4_cts.odb,\
-	  $(call orfs_late,marina_csum,do-4_1_cts do-4_cts))
+	  $(call orfs_top_late,do-4_1_cts do-4_cts))
 
 top-grt: top-cts
 	$(call stage,marina_csum,grt,$(TOP_GRT_INPUTS),cts,$(call results,marina_csum)/5_1_grt.odb,\
-	  $(call orfs_late,marina_csum,do-5_1_grt))
+	  $(call orfs_top_late,do-5_1_grt))
 
-top-route: top-grt
+# Route the top after the engine, since the two routers together would need
+# about 48 GB
+top-route: top-grt | engine-route
 	$(call stage,marina_csum,route,$(TOP_ROUTE_INPUTS),grt,$(call results,marina_csum)/5_route.odb,\
-	  $(call detail_route,marina_csum) && \
-	  $(call orfs_routing,marina_csum,do-5_3_fillcell do-5_route do-5_route.sdc),\
+	  $(call detail_route,marina_csum,ENGINE_ABSTRACT=$(ENGINE_EARLY_DIR)) && \
+	  $(call orfs_top_routing,do-5_3_fillcell do-5_route do-5_route.sdc) && \
+	  cp $(call results,marina_csum)/5_route.odb $(call results,marina_csum)/5_route_routed.odb,\
 	  end iteration $(DETAILED_ROUTE_END_ITERATION))
 
-top-finish: top-route
+# The merged GDS needs the routed engine
+top-finish: top-route engine-abstract
 	$(call stage,marina_csum,finish,$(TOP_FINISH_INPUTS),route,$(call results,marina_csum)/6_final.gds,\
 	  $(call orfs_routing,marina_csum,do-finish do-gds))
 
@@ -244,7 +274,7 @@ top-finish: top-route
 check-floorplan:
 	$(call orfs,csum_engine,run,RUN_SCRIPT=$(FLOW_SCRIPTS)/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan)
 	@if [ -f $(call results,marina_csum)/3_6_place_repair_timing.odb ]; then \
-	  $(call orfs,marina_csum,run,RUN_SCRIPT=$(FLOW_SCRIPTS)/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan); \
+	  $(call orfs_top,run,RUN_SCRIPT=$(FLOW_SCRIPTS)/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan); \
 	else \
 	  echo "check-floorplan: marina_csum is not placed, only csum_engine was checked"; \
 	fi
@@ -337,12 +367,18 @@ OWN_CHECKS = check-flat-timing check-clock-tree check-clock-slew check-final-cel
 OWN_CHECKS_BAD = check-bad-inputs check-scan-shift-bad check-xprop-bad check-ir-flat-bad \
 	handoff-check-bad
 
+# The engine's sign-off runs beside the top's routing and finish.
 .PHONY: signoff signoff-levels signoff-csum_engine signoff-marina_csum own-checks
-signoff: engine-abstract top-finish
-	$(MAKE) --no-print-directory -k signoff-levels own-checks handoff
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory -k -j2 signoff-levels || status=1; \
+	$(MAKE) --no-print-directory -k own-checks handoff || status=1; \
+	exit $$status
 
 signoff-levels: signoff-csum_engine signoff-marina_csum
 
+signoff-csum_engine: engine-abstract
+signoff-marina_csum: top-finish
 signoff-csum_engine signoff-marina_csum:
 	signoff run signoff/$(@:signoff-%=%).toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/$(@:signoff-%=%).full
 

@@ -53,9 +53,11 @@ export FLOW_SDC        = $(PROJECT_ROOT)/flow/constraints/marina_csum_flow.sdc
 # Routing and GDS
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/fastroute_top.tcl
 
-# Repair setup and hold on the global routes
-# The flow SDC leaves scan_en free, so this covers mode shift too. Run 14
-# skipped it and missed hold at FF by 47 ps in mode func and 83 ps in shift.
-export SKIP_INCREMENTAL_REPAIR = 0
+# Leave repair after global routing to the ECO stage
+# In trial 15 the global routes left -16 ps of hold against the 15 ps margin
+# and -25 ps of setup against 5, but the repair legalised the whole top after
+# each buffer and was stopped after 3 hours. The ECO stage repairs both modes
+# on the extracted routes and the engine's final views instead.
+export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_REPORT_METRICS = 1
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/final_pre.tcl
