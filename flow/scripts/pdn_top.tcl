@@ -8,20 +8,28 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the core grid
 # The lower grid is cut around the engines, which carry their own up to M6.
-# M7 runs over everything every 8.1 um and lands on the engines' M6 pins. Its
-# offset puts a VSS and VDD pair across the middle of each engine (x = 148.3
-# and 414.6 um), where the top's analysis feeds the engines, and keeps every
-# strap off the 1 um between an engine's pins and its outline, because pdngen
-# draws the top's M6 into the engine to reach a strap there.
+# M7 runs over everything and lands on the engines' M6 pins. The engine
+# columns stand 33 M7 pitches apart, and the offset puts a VSS and VDD pair
+# of M7 across the middle of every engine, where the top's analysis feeds it
+# and where run 14's worst drop sat 1.0 to 1.3 um from the nearest strap of
+# its rail. The offset also keeps every strap off the 1 um between an
+# engine's pins and its outline, because pdngen draws the top's M6 into the
+# engine to reach a strap there.
 # M8 and M9 carry only power and take the bumps. 1.6 um is the widest strap
-# that has passed the deck on them.
+# that has passed the deck on them. M8 is spaced at the 1 um that the LEF
+# asks of straps that wide, for 8% more metal. M9 keeps its place under the
+# bumps.
+set m7_width 0.544
+set m7_spacing 0.096
+set m7_pitch 8.1
+set m7_offset 0.956
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.0 -pitch 8.1 -offset 8.237
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.2 -pitch 5.6 -offset 5.0
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 5.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.2 -pitch 5.6 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -31,6 +39,25 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Check that an M7 pair crosses the middle of every engine
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_left [expr { double([[$block getCoreArea] xMin]) / $dbu }]
+set pair_middle [expr { $core_left + $m7_offset + $m7_width + $m7_spacing / 2 }]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "csum_engine" } {
+    continue
+  }
+  set bbox [$inst getBBox]
+  set middle [expr { ([$bbox xMin] + [$bbox xMax]) / 2.0 / $dbu }]
+  set steps [expr { round(($middle - $pair_middle) / $m7_pitch) }]
+  set miss [expr { $middle - $pair_middle - $steps * $m7_pitch }]
+  if { abs($miss) > 0.1 } {
+    error [format "pdn: the M7 pairs miss the middle of %s by %.3f um" [$inst getName] $miss]
+  }
+  puts [format "pdn: M7 pair %.3f um from the middle of %s" $miss [$inst getName]]
+}
 
 # Land M7 on the engines' M6 supply pins
 define_pdn_grid -name engines -voltage_domains CORE -macro -cells csum_engine \

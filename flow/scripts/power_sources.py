@@ -11,14 +11,14 @@ ROOT = Path(__file__).resolve().parents[2]
 RAILS = ("VDD", "VSS")
 
 # Floorplan
-TOP_CORE = (1.08, 1.08, 566.784, 284.85)
-ENGINE_CORE = (1.08, 1.08, 253.314, 110.7)
-ENGINE_SIZE = (254.394, 111.78)
+TOP_CORE = (1.08, 1.08, 568.08, 284.85)
+ENGINE_CORE = (1.08, 1.08, 253.584, 110.7)
+ENGINE_SIZE = (254.664, 111.78)
 ENGINES = {
     "u_engine_0": (21.096, 173.07, "MX"),
     "u_engine_1": (21.096, 1.08, "R0"),
-    "u_engine_2": (287.388, 173.07, "MX"),
-    "u_engine_3": (287.388, 1.08, "R0"),
+    "u_engine_2": (288.396, 173.07, "MX"),
+    "u_engine_3": (288.396, 1.08, "R0"),
 }
 FED_ENGINE = "u_engine_0"
 
@@ -45,11 +45,16 @@ PAIR_ORDER = ("VSS", "VDD")
 
 def read_stripes(path, grid="core"):
     stripes = {}
+    values = {}
     text = Path(path).read_text().replace("\\\n", " ")
     for line in text.splitlines():
         words = line.split()
+        if len(words) == 3 and words[0] == "set":
+            values[words[1]] = words[2]
+            continue
         if not words or words[0] != "add_pdn_stripe":
             continue
+        words = [values.get(word[1:], word) if word.startswith("$") else word for word in words]
         options = dict(zip(words[1::2], words[2::2]))
         if options.get("-grid") != grid or "-followpins" in words:
             continue
