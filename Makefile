@@ -202,6 +202,7 @@ TOP_FLOORPLAN_INPUTS = $(PROJECT_ROOT)/flow/marina_csum/config.mk \
 	$(FLOW_SCRIPTS)/pdn_top.tcl
 TOP_PLACE_INPUTS = $(PROJECT_ROOT)/flow/marina_csum/config.mk \
 	$(FLOW_SCRIPTS)/crossbar_release.tcl \
+	$(FLOW_SCRIPTS)/ingress_handshake.tcl \
 	$(PROJECT_ROOT)/flow/constraints/marina_csum_func.sdc \
 	$(PROJECT_ROOT)/flow/constraints/marina_csum_shift.sdc
 

@@ -34,9 +34,13 @@ export CLOCK_TRUNK      = 1
 export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_SL
 export CLOCK_TRUNK_STEP = 150
 export CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_SL
+# One cell is about 20 ps. Run 16's first tree clocked the west gates'
+# registers at 470 ps and the strip west gates' at 509 ps at SS, against a
+# mean of 490 ps over the port registers, so the first chain gained a cell and
+# the second lost one.
 export CLOCK_ROOT_DELAY = divider 6 \
-                         west_gates 7 west_registers 14 \
-                         strip_west_gates 3 strip_west_registers 5 \
+                         west_gates 8 west_registers 14 \
+                         strip_west_gates 2 strip_west_registers 5 \
                          strip_east_gates 4 strip_east_registers 6 \
                          east_gates 2 east_registers 2
 export MIN_CLK_ROUTING_LAYER = M6

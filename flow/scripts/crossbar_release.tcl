@@ -19,3 +19,5 @@ foreach region [$block getRegions] {
   }
 }
 puts "crossbar regions: $released released"
+
+source $::env(PROJECT_ROOT)/flow/scripts/ingress_handshake.tcl
