@@ -466,11 +466,16 @@ Power grid and IR drop
 
 The engine has M1 and M2 rails, M5 vertical straps at a pitch of 2.7 um and M6 horizontal straps
 at 5.4 um. At a 5.4 um M5 pitch the worst drop was 0.47% (run 15), on an M1 rail halfway between
-two via stacks under a large clock buffer. M5
-and M6 cross the macros, whose supply pins are on M4. The top repeats the lower grid in its own
-regions, lays M7 straps at a pitch of at most 20 um over everything, landing on the engine's M6
-pins, and adds an M8 and M9 mesh. Bumps stand on a 50 um pitch over the whole outline with VDD
-and VSS alternating, 10 x 5 = 50 bumps on 480 x 240 um, about seven over each engine.
+two via stacks under a large clock buffer. M5 and M6 cross the macros, whose supply pins are on
+M4.
+
+The top repeats the lower grid in its own regions and lays VSS and VDD pairs of M7 straps every
+8.1 um over everything, landing on the engines' M6 pins. The engine columns stand 33 M7 pitches
+(267.3 um) apart, so that one pair crosses the middle of every engine, where sign-off feeds the
+engine's current into its pins. In run 14 the columns stood 266.292 um apart, and the worst drops
+at the top sat there, 1.0 to 1.3 um from the nearest strap of their rail. An M8 and M9 mesh of
+1.6 um straps (M8 every 5.2 um, M9 every 5.6 um) takes the bumps. Bumps stand on a 50 um pitch
+over the whole outline with VDD and VSS alternating, 12 x 6 bumps with a 16 um pad.
 
 Static IR drop must be at most 3% per rail at 1.25 times the power-virus current, which is
 3 / 1.25 = 2.4% at the virus current that sign-off uses. The levels' drops add, so the budget is

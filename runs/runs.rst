@@ -241,6 +241,16 @@ corners. Runs used 8 threads for the engine and 4 to 8 for the top, and trials 4
      - 23 router markers, 6 deck markers, 4 open clock nets
      - 44,344 logic cells, 58,273 without fill, tap and decap
      - run15_engine.rst
+   * - 16
+     - ``csum_engine``
+     - GDS, routed to zero in 7 iterations, ``signoff run`` in full
+     - +7.2 at SS (sign-off)
+     - 0 (sign-off)
+     - +5.9 (sign-off), 2,619 buffers after the tree and 335 at global routing
+     - 0
+     - 0 router markers, 0 deck markers
+     - 47,403 logic cells, 51,230 placed
+     - run16_engine.rst
    * - 15t, trial
      - ``marina_csum``
      - global routing with repair, on run 13's engine views

@@ -7,18 +7,18 @@ csum_engine,bench_single_context_64_bytes_per_cycle,5.33
 csum_engine,bench_virus_context_access_rate,0.5
 csum_engine,bench_virus_reorder_access_rate,1
 csum_engine,bench_virus_staging_access_rate,0.5
-csum_engine,cell_area_um2,8527.14
-csum_engine,core_area_um2,27783.3
-csum_engine,die_area_um2,28571.4
+csum_engine,cell_area_um2,7859.67
+csum_engine,core_area_um2,27679.5
+csum_engine,die_area_um2,28466.3
 csum_engine,excepted_endpoints,8
 csum_engine,exceptions,3
-csum_engine,hold_slack_ns,0.004651
+csum_engine,hold_slack_ns,0.005855
 csum_engine,period_ns,0.941
-csum_engine,power_mw,50.2148
-csum_engine,setup_slack_ns,-0.070635
-csum_engine,synth_cells,52118
-csum_engine,timed_endpoints,51356
-csum_engine,wire_length_um,663245
+csum_engine,power_mw,50.2434
+csum_engine,setup_slack_ns,0.007182
+csum_engine,synth_cells,51692
+csum_engine,timed_endpoints,50918
+csum_engine,wire_length_um,507763
 marina_csum,bench_long_frame_latency_cycles,42
 marina_csum,bench_port_bytes_per_cycle,59.25
 marina_csum,bench_result_latency_cycles,24
