@@ -37,9 +37,9 @@ export DFF_LIB_FILE            = $(firstword $(WC_NLDM_DFF_LIB_FILE))
 export TOP_STRIP_HEIGHT        = 60
 export TOP_WEST_COLUMN         = 20
 export TOP_EAST_COLUMN         = 25
-# The engine columns stand 33 pitches of the top's M7 straps apart (267.3 um),
-# so that a pair of them crosses the middle of every engine
-export TOP_CHANNEL             = 12.636
+# The engine columns stand 33 pitches of the top's M7 straps apart
+# (266.112 um), so that a pair of them crosses the middle of every engine
+export TOP_CHANNEL             = 11.448
 # Band of the strip in front of each engine's pins for its input drivers
 # A 20 um band left 113 other cells without a legal place (DPL-0036).
 export TOP_ENGINE_BAND         = 6
