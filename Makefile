@@ -131,7 +131,7 @@ ENGINE_FINISH_INPUTS = $(PROJECT_ROOT)/flow/csum_engine/route.mk \
 	$(PROJECT_ROOT)/flow/csum_engine/routing.mk \
 	$(FLOW_SCRIPTS)/final_pre.tcl
 
-.PHONY: engine-stitch engine-cts engine-grt engine-route engine-finish
+.PHONY: engine-stitch engine-cts engine-grt engine-route engine-eco engine-finish
 # Stitch the chains and split the clock gates into the database that the
 # clock tree starts from
 engine-stitch: engine-place
@@ -153,8 +153,18 @@ engine-route: engine-grt
 	  cp $(call results,csum_engine)/5_route.odb $(call results,csum_engine)/5_route_routed.odb,\
 	  end iteration $(DETAILED_ROUTE_END_ITERATION))
 
-engine-finish: engine-route
-	$(call stage,csum_engine,finish,$(ENGINE_FINISH_INPUTS),route,$(call results,csum_engine)/6_final.gds,\
+# ECO on the routed database
+# The route stage leaves its database as 5_route_routed.odb, and the ECO
+# writes 5_route.odb from it, which finish then reads.
+ECO_INPUTS = $(FLOW_SCRIPTS)/eco_swap.tcl
+ENGINE_ECO_INPUTS = $(ECO_INPUTS) $(PROJECT_ROOT)/flow/constraints/csum_engine_func.sdc
+
+engine-eco: engine-route
+	$(call stage,csum_engine,eco,$(ENGINE_ECO_INPUTS),route,$(call results,csum_engine)/5_route.odb,\
+	  $(call orfs_routing,csum_engine,run,RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_eco))
+
+engine-finish: engine-eco
+	$(call stage,csum_engine,finish,$(ENGINE_FINISH_INPUTS),eco,$(call results,csum_engine)/6_final.gds,\
 	  $(call orfs_routing,csum_engine,do-finish do-gds))
 
 # Views from global routing
@@ -242,7 +252,7 @@ TOP_FINISH_INPUTS = $(PROJECT_ROOT)/flow/marina_csum/route.mk \
 	$(PROJECT_ROOT)/flow/marina_csum/routing.mk \
 	$(FLOW_SCRIPTS)/final_pre.tcl
 
-.PHONY: top-stitch top-cts top-grt top-route top-finish
+.PHONY: top-stitch top-cts top-grt top-route top-eco top-finish
 top-stitch: top-place
 	$(call stage,marina_csum,stitch,$(TOP_STITCH_INPUTS),place,$(call results,marina_csum)/3_place.odb,\
 	  $(call orfs_top_late,run,RUN_SCRIPT=$(FLOW_SCRIPTS)/prepare_cts.tcl RUN_LOG_NAME_STEM=3_7_prepare_cts))
@@ -264,9 +274,16 @@ top-route: top-grt | engine-route
 	  cp $(call results,marina_csum)/5_route.odb $(call results,marina_csum)/5_route_routed.odb,\
 	  end iteration $(DETAILED_ROUTE_END_ITERATION))
 
+# The top's ECO reads the engine's final views
+TOP_ECO_INPUTS = $(ECO_INPUTS) $(PROJECT_ROOT)/flow/constraints/marina_csum_func.sdc
+
+top-eco: top-route engine-abstract
+	$(call stage,marina_csum,eco,$(TOP_ECO_INPUTS),route,$(call results,marina_csum)/5_route.odb,\
+	  $(call orfs_routing,marina_csum,run,RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_eco))
+
 # The merged GDS needs the routed engine
-top-finish: top-route engine-abstract
-	$(call stage,marina_csum,finish,$(TOP_FINISH_INPUTS),route,$(call results,marina_csum)/6_final.gds,\
+top-finish: top-eco engine-abstract
+	$(call stage,marina_csum,finish,$(TOP_FINISH_INPUTS),eco,$(call results,marina_csum)/6_final.gds,\
 	  $(call orfs_routing,marina_csum,do-finish do-gds))
 
 # Hold the placed engine, and the top where it is placed, to the floorplan
