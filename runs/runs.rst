@@ -251,6 +251,16 @@ corners. Runs used 8 threads for the engine and 4 to 8 for the top, and trials 4
      - 0 router markers, 0 deck markers
      - 47,403 logic cells, 51,230 placed
      - run16_engine.rst
+   * - 16t
+     - ``marina_csum``
+     - 2 detailed-routing iterations, on the engine's global-route views, stopped for the channel width
+     - -10.5 after the tree (flow)
+     - not measured
+     - +12.4 after the tree (flow), 4,706 buffers
+     - 0
+     - 3,793 router markers after 2 iterations
+     - not counted
+     - run16t_top.rst
    * - 15t, trial
      - ``marina_csum``
      - global routing with repair, on run 13's engine views
