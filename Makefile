@@ -156,12 +156,13 @@ engine-route: engine-grt
 # ECO on the routed database
 # The route stage leaves its database as 5_route_routed.odb, and the ECO
 # writes 5_route.odb from it, which finish then reads.
-ECO_INPUTS = $(FLOW_SCRIPTS)/eco_swap.tcl
+ECO_INPUTS = $(FLOW_SCRIPTS)/eco_swap.tcl $(FLOW_SCRIPTS)/eco_apply.tcl
 ENGINE_ECO_INPUTS = $(ECO_INPUTS) $(PROJECT_ROOT)/flow/constraints/csum_engine_func.sdc
 
 engine-eco: engine-route
 	$(call stage,csum_engine,eco,$(ENGINE_ECO_INPUTS),route,$(call results,csum_engine)/5_route.odb,\
-	  $(call orfs_routing,csum_engine,run,RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_eco))
+	  $(call orfs_routing,csum_engine,run,RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_eco) && \
+	  $(call orfs_routing,csum_engine,run,RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply))
 
 engine-finish: engine-eco
 	$(call stage,csum_engine,finish,$(ENGINE_FINISH_INPUTS),eco,$(call results,csum_engine)/6_final.gds,\
@@ -279,7 +280,8 @@ TOP_ECO_INPUTS = $(ECO_INPUTS) $(PROJECT_ROOT)/flow/constraints/marina_csum_func
 
 top-eco: top-route engine-abstract
 	$(call stage,marina_csum,eco,$(TOP_ECO_INPUTS),route,$(call results,marina_csum)/5_route.odb,\
-	  $(call orfs_routing,marina_csum,run,RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_eco))
+	  $(call orfs_routing,marina_csum,run,RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_eco) && \
+	  $(call orfs_routing,marina_csum,run,RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply))
 
 # The merged GDS needs the routed engine
 top-finish: top-eco engine-abstract

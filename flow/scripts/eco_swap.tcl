@@ -3,8 +3,10 @@
 # Each driver of a net whose loads see more than their slew limit becomes
 # the SLVT cell of the same size and function. The flavours share their
 # footprint and pins, so the routed wires stay as they are and only the GDS
-# is written again. The stage fails if a miss remains or if hold gets worse
-# than its margin.
+# is written again. The stage fails if a miss remains or if hold gets worse.
+# Extraction leaves its RC network in the database, and a database written
+# after it lost M2 wires in the GDS (run 16e), so this script only writes
+# the swaps, and eco_apply.tcl makes them on the routed database.
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -51,6 +53,7 @@ puts "eco: before, [expr { [llength $before] / 2 }] pins over their slew limit"
 
 # Swap the drivers of the missing pins
 set swapped {}
+set swaps {}
 foreach {pin slew} $before {
   set load [get_pins $pin]
   set net [get_nets -of_objects $load]
@@ -70,6 +73,7 @@ foreach {pin slew} $before {
     }
     $inst swapMaster $faster_master
     lappend swapped $name
+    lappend swaps [list $name $faster]
     puts "eco: $name $master -> $faster, for [get_full_name $load] at [format %.1f $slew] ps"
   }
 }
@@ -90,4 +94,10 @@ if { $hold_after < $hold_before - 0.05 } {
   error "eco: the swaps made hold worse"
 }
 
-write_db $::env(RESULTS_DIR)/5_route.odb
+# Write the swaps for eco_apply.tcl
+set fh [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt w]
+foreach swap $swaps {
+  puts $fh $swap
+}
+close $fh
+file delete $spef
