@@ -69,4 +69,27 @@ over the requirement that a plain channel at the top be at most 12 um. The pitch
 (126 M7 tracks), which leaves 11.448 um (7350b82); the floorplan stage puts an M7 pair 0.000 um
 from the middle of all four engines there. A top from the corrected floorplan is the next pass.
 
-Not done: sign-off, the top's ECO and finish, and a measured IR drop on this grid.
+Second build, on the corrected floorplan
+----------------------------------------
+
+The top was built again from synthesis at 7350b82, with the 11.448 um channel, through global
+routing, and its detailed routing was started. The ingress move and the root chains were in from
+the start.
+
+.. code-block:: text
+
+   pdn: M7 pair 0.000 um from the middle of u_engine_0 (and of u_engine_1 to u_engine_3)
+   ingress handshake: u_tx_ingress, 6 cells moved to the middle of 1380 gated registers at (65.3, 169.8) um
+   check: marina_csum func passed (wns -2.70 ps after placement)
+       0* | ... | -175.511 | ... | 190 | u_tx_ingress/g_entry\[1\].u_entry_gate/u_icg_split33/ENA
+   final | ... |   -5.225 | ... |  16 | u_tx_ingress/g_entry\[1\].u_entry_gate/u_icg_split33/ENA
+   [INFO RSZ-0032] Inserted 4720 hold buffers.
+   worst slack max -5.59
+   worst slack min 13.77
+   [INFO GRT-0018] Total wirelength: 1220255 um
+
+Global routing again had no overflow (7 minutes). The setup left after the tree, 5.6 ps at 16 of
+the transmit ingress's gate enables, is the same class as in the first build.
+
+Not done: sign-off, the top's ECO and finish, detailed routing to its end, and a measured IR drop
+on this grid.
