@@ -100,5 +100,24 @@ signoff/pending named run 15 misses that this run no longer has, and were remove
      - 28,571 um2
      - 28,466 um2
 
-Not done in this run: the 4 slew pins wait for the ECO stage, and the deck ran on 63 of the 312
-windows, as every sign-off run does.
+ECO stage
+---------
+
+The 4 slew pins were then repaired by the new ECO stage on the routed database (``make
+engine-eco``, c3d7a71), which read the same pins as sign-off and made their two drivers SLVT:
+
+.. code-block:: text
+
+   eco: before, 4 pins over their slew limit
+   eco: u_context/_5616_ AND3x1_ASAP7_75t_L -> AND3x1_ASAP7_75t_SL, for clock_enable_17419_l0_1/A at 332.6 ps
+   eco: u_context/_5618_ AND3x1_ASAP7_75t_L -> AND3x1_ASAP7_75t_SL, for clock_enable_17421_l0_1/A at 329.6 ps
+   eco: after, 2 cells swapped, 0 pins over their slew limit
+
+The first version wrote its database after extraction, which kept the RC network (143 MB against
+108). Its GDS lacked 7 M2 wires of the database, and that sign-off run (16e) failed ``lvs`` and
+was stopped. The stage now writes the swaps and makes them on a fresh read of the routed
+database. With it, finish and the views were run again and ``signoff run -j 4`` in full (16f):
+``electrical`` then failed only on the pending row for the 4 pins, which was removed, and every
+other check passed, ``lvs``, ``slack``, ``rtl``, ``drc``, ``ir`` and ``gatesim`` among them.
+
+Not done: the deck ran on 63 of the 312 windows, as every sign-off run does.

@@ -11,17 +11,18 @@ with 24 SRAM macros in all.
 
 ![marina_csum after routing, run 14, cells coloured by unit](runs/marina_csum_routed.png)
 
-The design is **not signed off**. The engine (run 16) is routed to zero violations and passes
-every sign-off check but one: 4 pins at 0.3326 ns against the 0.32 ns slew limit at SS, which wait
-for the scripted ECO stage. The top was rebuilt on the current RTL and on views of the engine's
-global routes (run 16t) and is recorded through global routing; its last full sign-off is still
-run 14's, built on run 13's engine. RTL freeze stands at commit 3d0cc92, with two later changes
+The design is **not signed off**. The engine (run 16) is routed to zero violations, and the
+scripted ECO stage repaired its last 4 slew pins; its full sign-off run after the ECO (16f) passed
+every check, and read SIGNOFF FAIL only on the pending row for those pins, which is now removed.
+No full run has yet shown SIGNOFF PASS. The top was rebuilt on the current RTL and on views of the
+engine's global routes (run 16t) through global routing; its last full sign-off is still run 14's,
+built on run 13's engine. RTL freeze stands at commit 3d0cc92, with two later changes
 for reasons from reports (commits 7308618 and ceb062a).
 
 ## Targets and measured results
 
-The engine's figures come from run 16 (sign-off at commit c7981f7, `rtl` again at 0800b37's
-configuration); the top's from run 14 (flow at commit 67cf976, sign-off configuration at commit
+The engine's figures come from run 16 (flow at commit 5eb9775, ECO at c3d7a71, sign-off run 16f
+at commit 66677cf, whose figures equal run 16's); the top's from run 14 (flow at commit 67cf976, sign-off configuration at commit
 cdeecab) unless the row names run 16t. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5%
 OCV and 28 ps of setup uncertainty, from sign-off unless the row says otherwise. runs/runs.rst has
 every run.
@@ -61,9 +62,9 @@ Closed:
 - The self-checking testbench: 12 runs pass at both levels with 100% line and branch coverage.
 - Synthesis, floorplan, power grid, scan, placement, clock trees, routing and GDS of both levels
   from committed scripts. Detailed routing saves every iteration and resumes from the last one.
-- The engine (run 16): routing, DRC, LVS, parasitics, setup and hold in both modes at every
-  corner, clock slew and skew, port skew, IR drop, power, the `rtl` and `equiv` proofs, gate-level
-  simulation, coverage and mutants all pass in sign-off.
+- The engine (runs 16 and 16f): routing, DRC, LVS, parasitics, setup and hold in both modes at
+  every corner, slew, clock slew and skew, port skew, IR drop, power, the `rtl` and `equiv` proofs,
+  gate-level simulation, coverage and mutants all pass in sign-off.
 - CI (`make ci`, 12 steps): the model tests, the function checks of both levels, the own checks'
   bad inputs, the engine through placement with its placed and floorplan checks, and
   `signoff run --early` at both levels. `.ci/run` passed in 35 minutes on 8 threads from an
@@ -74,8 +75,10 @@ Closed:
   four-state reset and the hand-off views, each seen to fail on its bad input in tests/cases.
 
 Open (each with its figure in signoff/pending):
-- The engine's 4 slew pins (run 16), at the far end of two clock-gate enable trees' first wires.
-  The scripted ECO stage that is to repair them on the routed database is not yet built.
+- The engine's SIGNOFF PASS: run 16f passed every check after the ECO stage, and failed only on
+  the pending row of the 4 slew pins that the ECO repaired. A full run without that row is due.
+- The ECO stage fixes slew by same-footprint swaps only. Hold repair on the routed top, which
+  needs new cells, is not built yet.
 - The top has not had a full pass on the current engine. Run 16t reached global routing with no
   overflow; its tree left -10.5 ps of setup at the transmit ingress's gate enables. Its repair
   after global routing is left to the ECO stage, since in trial 15t each move was legalised and
