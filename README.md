@@ -22,7 +22,7 @@ for reasons from reports (commits 7308618 and ceb062a).
 ## Targets and measured results
 
 The engine's figures come from run 16 (flow at commit 5eb9775, ECO at c3d7a71, sign-off run 16f
-at commit 66677cf, whose figures equal run 16's); the top's from run 14 (flow at commit 67cf976, sign-off configuration at commit
+on the scripts of commit c3d7a71, whose figures equal run 16's); the top's from run 14 (flow at commit 67cf976, sign-off configuration at commit
 cdeecab) unless the row names run 16t. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5%
 OCV and 28 ps of setup uncertainty, from sign-off unless the row says otherwise. runs/runs.rst has
 every run.
