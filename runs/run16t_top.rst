@@ -88,7 +88,9 @@ the start.
    worst slack min 13.77
    [INFO GRT-0018] Total wirelength: 1220255 um
 
-Global routing again had no overflow (7 minutes). The setup left after the tree, 5.6 ps at 16 of
+Global routing again had no overflow (7 minutes). Detailed routing left 20,028 violations after
+its first iteration and was stopped in its second, so that the engine's last sign-off run had the
+machine. The setup left after the tree, 5.6 ps at 16 of
 the transmit ingress's gate enables, is the same class as in the first build.
 
 Not done: sign-off, the top's ECO and finish, detailed routing to its end, and a measured IR drop

@@ -251,6 +251,16 @@ corners. Runs used 8 threads for the engine and 4 to 8 for the top, and trials 4
      - 0 router markers, 0 deck markers
      - 47,403 logic cells, 51,230 placed
      - run16_engine.rst
+   * - 16g
+     - ``csum_engine``
+     - run 16 after the ECO stage, ``signoff run`` in full: SIGNOFF PASS
+     - +7.2 at SS (sign-off)
+     - 0 (sign-off)
+     - +5.9 (sign-off)
+     - 0
+     - 0 router markers, 0 deck markers
+     - 47,403 logic cells, 51,230 placed
+     - run16_engine.rst
    * - 16t
      - ``marina_csum``
      - 2 detailed-routing iterations, on the engine's global-route views, stopped for the channel width

@@ -11,18 +11,18 @@ with 24 SRAM macros in all.
 
 ![marina_csum after routing, run 14, cells coloured by unit](runs/marina_csum_routed.png)
 
-The design is **not signed off**. The engine (run 16) is routed to zero violations, and the
-scripted ECO stage repaired its last 4 slew pins; its full sign-off run after the ECO (16f) passed
-every check, and read SIGNOFF FAIL only on the pending row for those pins, which is now removed.
-No full run has yet shown SIGNOFF PASS. The top was rebuilt on the current RTL and on views of the
+The design is **not signed off**: the engine is, the top is not. The engine (run 16) is routed to
+zero violations, the scripted ECO stage repaired its last 4 slew pins, and its full sign-off run
+16g reads **SIGNOFF PASS csum_engine** (29 checks passed, 5 not applicable). The top was rebuilt on the current RTL and on views of the
 engine's global routes (run 16t) through global routing; its last full sign-off is still run 14's,
 built on run 13's engine. RTL freeze stands at commit 3d0cc92, with two later changes
 for reasons from reports (commits 7308618 and ceb062a).
 
 ## Targets and measured results
 
-The engine's figures come from run 16 (flow at commit 5eb9775, ECO at c3d7a71, sign-off run 16f
-on the scripts of commit c3d7a71, whose figures equal run 16's); the top's from run 14 (flow at commit 67cf976, sign-off configuration at commit
+The engine's figures come from run 16 (flow at commit 5eb9775, ECO at c3d7a71, sign-off runs 16f
+and 16g on the scripts of commit c3d7a71 and the configuration of commit 5dda8f9, whose figures
+equal run 16's); the top's from run 14 (flow at commit 67cf976, sign-off configuration at commit
 cdeecab) unless the row names run 16t. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5%
 OCV and 28 ps of setup uncertainty, from sign-off unless the row says otherwise. runs/runs.rst has
 every run.
@@ -62,7 +62,7 @@ Closed:
 - The self-checking testbench: 12 runs pass at both levels with 100% line and branch coverage.
 - Synthesis, floorplan, power grid, scan, placement, clock trees, routing and GDS of both levels
   from committed scripts. Detailed routing saves every iteration and resumes from the last one.
-- The engine (runs 16 and 16f): routing, DRC, LVS, parasitics, setup and hold in both modes at
+- The engine, signed off (run 16g, SIGNOFF PASS): routing, DRC, LVS, parasitics, setup and hold in both modes at
   every corner, slew, clock slew and skew, port skew, IR drop, power, the `rtl` and `equiv` proofs,
   gate-level simulation, coverage and mutants all pass in sign-off.
 - CI (`make ci`, 12 steps): the model tests, the function checks of both levels, the own checks'
@@ -75,8 +75,6 @@ Closed:
   four-state reset and the hand-off views, each seen to fail on its bad input in tests/cases.
 
 Open (each with its figure in signoff/pending):
-- The engine's SIGNOFF PASS: run 16f passed every check after the ECO stage, and failed only on
-  the pending row of the 4 slew pins that the ECO repaired. A full run without that row is due.
 - The ECO stage fixes slew by same-footprint swaps only. Hold repair on the routed top, which
   needs new cells, is not built yet.
 - The top has not had a full pass on the current engine. Run 16t reached global routing with no
