@@ -247,7 +247,14 @@ TOP_STITCH_INPUTS = $(ENGINE_VIEWS) $(FLOW_SCRIPTS)/prepare_cts.tcl $(FLOW_SCRIP
 TOP_CTS_INPUTS = $(ENGINE_VIEWS) $(PROJECT_ROOT)/flow/marina_csum/route.mk \
 	$(PROJECT_ROOT)/flow/constraints/marina_csum_flow.sdc \
 	$(FLOW_SCRIPTS)/cts_pre.tcl $(FLOW_SCRIPTS)/cts_post.tcl
-TOP_GRT_INPUTS = $(PROJECT_ROOT)/flow/marina_csum/route.mk $(FLOW_SCRIPTS)/fastroute_top.tcl
+TOP_TIMING_ECO_INPUTS = $(PROJECT_ROOT)/flow/marina_csum/eco.mk \
+	$(PROJECT_ROOT)/flow/marina_csum/routing.mk \
+	$(FLOW_SCRIPTS)/eco_common.tcl $(FLOW_SCRIPTS)/eco_setup.tcl $(FLOW_SCRIPTS)/eco_hold.tcl \
+	$(FLOW_SCRIPTS)/eco_repair.tcl $(FLOW_SCRIPTS)/eco_report.tcl \
+	$(PROJECT_ROOT)/flow/constraints/marina_csum_func.sdc \
+	$(PROJECT_ROOT)/flow/constraints/marina_csum_shift.sdc
+TOP_GRT_INPUTS = $(PROJECT_ROOT)/flow/marina_csum/route.mk $(FLOW_SCRIPTS)/fastroute_top.tcl \
+	$(TOP_TIMING_ECO_INPUTS)
 TOP_ROUTE_INPUTS = $(PROJECT_ROOT)/flow/marina_csum/routing.mk $(DETAIL_ROUTE_SCRIPTS)
 TOP_FINISH_INPUTS = $(PROJECT_ROOT)/flow/marina_csum/route.mk \
 	$(PROJECT_ROOT)/flow/marina_csum/routing.mk \
@@ -262,9 +269,44 @@ top-cts: top-stitch
 	$(call stage,marina_csum,cts,$(TOP_CTS_INPUTS),stitch,$(call results,marina_csum)/4_cts.odb,\
 	  $(call orfs_top_late,do-4_1_cts do-4_cts))
 
+# The timing ECO of the top, on the global routes or on the routed top
+# eco_run SCRIPT LOG [VARIABLE=VALUE ...]
+eco_run = $(call orfs,marina_csum,run,DESIGN_CONFIG=$(PROJECT_ROOT)/flow/marina_csum/eco.mk \
+	RUN_SCRIPT=$(FLOW_SCRIPTS)/$(1).tcl RUN_LOG_NAME_STEM=$(2) $(3))
+
+# The steps of the timing ECO, each given PREFIX and [VARIABLE=VALUE ...]
+# SLVT swaps for setup, then the hold misses of both modes.
+define eco_measure
+$(call eco_run,eco_setup,$(1)_setup,ECO_PREFIX=$(1) $(2)) && \
+	$(call eco_run,eco_hold,$(1)_hold_func,ECO_PREFIX=$(1) ECO_MODE=func $(2)) && \
+	$(call eco_run,eco_hold,$(1)_hold_shift,ECO_PREFIX=$(1) ECO_MODE=shift $(2))
+endef
+
+# The new database timed in three runs side by side
+define eco_reports
+rm -f $(call results,marina_csum)/$(1)_report.txt && { \
+	  pids=""; \
+	  for run in slow/func fast/func fast/shift; do \
+	    $(call eco_run,eco_report,$(1)_report_$${run%/*}_$${run#*/},ECO_PREFIX=$(1) $(2) \
+	      ECO_CORNER=$${run%/*} ECO_MODE=$${run#*/}) & pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || exit 1; done; \
+	  cat $(call results,marina_csum)/$(1)_report.txt; }
+endef
+
+# Repair timing on the global routes before detailed routing
+# The stock repair after global routing legalised the whole top after each
+# buffer and ran for hours (trial 15t). The ECO does the same work in minutes
+# with a hold margin of 8 ps for the error of the estimate.
+TOP_GRT_ECO = ENGINE_ABSTRACT=$(ENGINE_EARLY_DIR) ECO_PARASITICS=global_routing \
+	ECO_DATABASE=5_1_grt_global.odb ECO_SWAPS= ECO_OUTPUT=5_1_grt.odb ECO_HOLD_MARGIN=8
 top-grt: top-cts
 	$(call stage,marina_csum,grt,$(TOP_GRT_INPUTS),cts,$(call results,marina_csum)/5_1_grt.odb,\
-	  $(call orfs_top_late,do-5_1_grt))
+	  $(call orfs_top_late,do-5_1_grt) && \
+	  cp $(call results,marina_csum)/5_1_grt.odb $(call results,marina_csum)/5_1_grt_global.odb && \
+	  $(call eco_measure,5_1_eco,$(TOP_GRT_ECO)) && \
+	  $(call eco_run,eco_repair,5_1_eco_repair,ECO_PREFIX=5_1_eco $(TOP_GRT_ECO)) && \
+	  $(call eco_reports,5_1_eco,$(TOP_GRT_ECO) ECO_DATABASE=5_1_grt.odb ECO_SWAPS=))
 
 # Route the top after the engine, since the two routers together would need
 # about 48 GB
@@ -276,12 +318,30 @@ top-route: top-grt | engine-route
 	  end iteration $(DETAILED_ROUTE_END_ITERATION))
 
 # The top's ECO reads the engine's final views
-TOP_ECO_INPUTS = $(ECO_INPUTS) $(PROJECT_ROOT)/flow/constraints/marina_csum_func.sdc
+# Slew swaps as at the engine, then the timing ECO on the extracted routes.
+# Where no endpoint misses hold, the swaps are made without new cells, and
+# the routing stays as it is.
+TOP_ECO_INPUTS = $(FLOW_SCRIPTS)/eco_swap.tcl $(FLOW_SCRIPTS)/eco_apply.tcl \
+	$(FLOW_SCRIPTS)/eco_extract.tcl $(TOP_TIMING_ECO_INPUTS)
+TOP_ROUTED_ECO = ECO_PARASITICS=5_4_eco_routed.spef ECO_DATABASE=5_route_routed.odb \
+	ECO_SWAPS=5_4_eco_swaps.txt ECO_OUTPUT=5_route.odb ECO_HOLD_MARGIN=2
+TOP_RESULTS = $(call results,marina_csum)
 
 top-eco: top-route engine-abstract
-	$(call stage,marina_csum,eco,$(TOP_ECO_INPUTS),route,$(call results,marina_csum)/5_route.odb,\
+	$(call stage,marina_csum,eco,$(TOP_ECO_INPUTS),route,$(TOP_RESULTS)/5_route.odb,\
 	  $(call orfs_routing,marina_csum,run,RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_eco) && \
-	  $(call orfs_routing,marina_csum,run,RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply))
+	  $(call eco_run,eco_extract,5_4_eco_extract,ECO_DATABASE=5_route_routed.odb ECO_SPEF=5_4_eco_routed.spef) && \
+	  $(call eco_measure,5_4_eco,$(TOP_ROUTED_ECO)) && \
+	  if [ -s $(TOP_RESULTS)/5_4_eco_hold_func.txt ] || [ -s $(TOP_RESULTS)/5_4_eco_hold_shift.txt ]; then \
+	    $(call eco_run,eco_repair,5_4_eco_repair,ECO_PREFIX=5_4_eco $(TOP_ROUTED_ECO)) && \
+	    $(call eco_run,eco_extract,5_4_eco_extract_final,ECO_DATABASE=5_route.odb ECO_SPEF=5_4_eco_final.spef); \
+	  else \
+	    cat $(TOP_RESULTS)/5_4_eco_setup_swaps.txt >> $(TOP_RESULTS)/5_4_eco_swaps.txt && \
+	    $(call orfs_routing,marina_csum,run,RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply) && \
+	    cp $(TOP_RESULTS)/5_4_eco_routed.spef $(TOP_RESULTS)/5_4_eco_final.spef; \
+	  fi && \
+	  $(call eco_reports,5_4_eco,$(TOP_ROUTED_ECO) ECO_DATABASE=5_route.odb ECO_SWAPS= ECO_PARASITICS=5_4_eco_final.spef) && \
+	  rm -f $(TOP_RESULTS)/5_4_eco_routed.spef $(TOP_RESULTS)/5_4_eco_final.spef)
 
 # The merged GDS needs the routed engine
 top-finish: top-eco engine-abstract

@@ -1,0 +1,21 @@
+# Top level: settings of the timing ECO
+#
+# The ECO runs once on the global routes, ahead of detailed routing, and once
+# on the routed top. Each run sets its own hold margin in the Makefile.
+
+include $(dir $(lastword $(MAKEFILE_LIST)))routing.mk
+
+# Setup: SLVT swaps on the worst path to each endpoint under the margin
+export ECO_SETUP_MARGIN = 5
+export ECO_SETUP_ROUNDS = 6
+
+# Hold: a chain of buffers in front of each endpoint under the margin
+# One BUFx2 of RVT adds about 9 ps at FF and at most 35 ps at SS with its
+# wire, as read from the first ECO on run 16t's global routes.
+export ECO_HOLD_CELL      = BUFx2_ASAP7_75t_R
+export ECO_HOLD_CELL_FAST = 9
+export ECO_HOLD_CELL_SLOW = 35
+export ECO_HOLD_MAX_CELLS = 8
+
+# Detailed routing of the changed nets on the routed top
+export ECO_ROUTE_END_ITERATION = 20

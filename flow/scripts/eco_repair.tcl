@@ -1,0 +1,262 @@
+# ECO: delay the hold misses
+
+# Each endpoint that misses hold in either mode gets a chain of buffers in
+# front of its pin, as long as its worse mode needs at the fast corner and
+# no longer than its setup slack at the slow corner allows. Only the new
+# cells are legalised and only the nets that they touch are routed again,
+# globally, and in detail where the database was routed in detail.
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(PROJECT_ROOT)/flow/scripts/eco_common.tcl
+eco_read_corner slow
+eco_read_database
+set prefix $::env(ECO_PREFIX)
+eco_apply_swaps $::env(RESULTS_DIR)/${prefix}_setup_swaps.txt
+eco_time_mode func
+set detailed [expr { $::env(ECO_PARASITICS) ne "global_routing" }]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set results $::env(RESULTS_DIR)
+set started [clock seconds]
+
+# Take the larger need of the two modes at each endpoint
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set need [dict create]
+foreach mode {func shift} {
+  set fh [open $results/${prefix}_hold_$mode.txt r]
+  while { [gets $fh line] >= 0 } {
+    lassign $line pin slack
+    set amount [expr { $hold_margin - $slack }]
+    if { ![dict exists $need $pin] || [dict get $need $pin] < $amount } {
+      dict set need $pin $amount
+    }
+  }
+  close $fh
+}
+
+# Size each chain against the setup slack at the pin
+# A port or an endpoint without setup room keeps its miss, which is listed.
+set hold_cell $::env(ECO_HOLD_CELL)
+set fast_delay $::env(ECO_HOLD_CELL_FAST)
+set slow_delay $::env(ECO_HOLD_CELL_SLOW)
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set max_cells $::env(ECO_HOLD_MAX_CELLS)
+set chains [dict create]
+set short 0
+dict for {pin amount} $need {
+  set cells [expr { min($max_cells, int(ceil($amount / $fast_delay))) }]
+  if { [string first / $pin] < 0 } {
+    puts "eco: hold endpoint $pin is a port, [format %.1f $amount] ps short"
+    incr short
+    continue
+  }
+  set room [get_property [get_pins $pin] slack_max]
+  if { [string is double -strict $room] && $room < 1e6 } {
+    set allowed [expr { max(0, int(floor(($room - $setup_margin) / $slow_delay))) }]
+  } else {
+    set allowed $max_cells
+  }
+  if { $cells > $allowed } {
+    puts [format "eco: %s needs %.1f ps of hold, its setup slack of %.1f ps allows %d of %d cells" \
+      $pin $amount $room $allowed $cells]
+    set cells $allowed
+    incr short
+  }
+  if { $cells > 0 } {
+    dict set chains $pin $cells
+  }
+}
+set total 0
+foreach cells [dict values $chains] {
+  incr total $cells
+}
+puts "eco: [dict size $need] hold endpoints under $hold_margin ps, $total $hold_cell cells\
+  in front of [dict size $chains] of them, $short left short"
+
+# Open the incremental global route
+source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
+remove_fillers
+global_route -start_incremental
+
+# Set up the placement grid
+# insert_buffer legalises each new cell at once, and without the grid that
+# check_placement builds it stops on a division by zero.
+check_placement
+
+# Note every cell and connection before the changes
+proc cell_state { inst } {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+proc net_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [cell_state $inst]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if { ![$net isSpecial] } {
+    dict set nets_before [$net getName] [net_pins $net]
+  }
+}
+
+# Hold the clock tree
+set held {}
+foreach net [$block getNets] {
+  if { [$net getSigType] eq "CLOCK" && ![$net isDoNotTouch] } {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+
+# Repair slew, capacitance and fanout
+# On a routed database the resizer keeps the SPEF of each net that it leaves
+# alone and estimates the nets that it changes from their placement.
+set_dont_use $::env(DONT_USE_CELLS)
+if { $detailed } {
+  est::set_parasitics_src placement
+}
+set slew_before [sta::max_slew_violation_count]
+repair_design
+puts [format "eco: repair_design, %d pins over their slew limit before, %d after, %.1f min" \
+  $slew_before [sta::max_slew_violation_count] [expr { ([clock seconds] - $started) / 60.0 }]]
+
+# Insert the chains beside their endpoints
+dict for {pin cells} $chains {
+  set inst [sta::sta_to_db_inst [[get_pins $pin] instance]]
+  lassign [$inst getLocation] x y
+  set location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
+  for { set cell 0 } { $cell < $cells } { incr cell } {
+    insert_buffer -buffer_cell $hold_cell -load_pins [get_pins $pin] -location $location \
+      -buffer_name eco_hold -net_name eco_hold_net
+  }
+}
+foreach net $held {
+  $net setDoNotTouch 0
+}
+set added {}
+set inserted 0
+foreach inst [$block getInsts] {
+  if { ![dict exists $cells_before [$inst getName]] } {
+    lappend added $inst
+    if { [[$inst getMaster] getName] eq $hold_cell && [string match eco_hold* [$inst getName]] } {
+      incr inserted
+    }
+  }
+}
+if { $inserted != $total } {
+  error "eco: $inserted hold cells inserted, $total planned"
+}
+
+# Legalise the new and changed cells only
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+       && [dict get $cells_before $name] eq [cell_state $inst] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst] } {
+    lappend changed $inst
+  }
+}
+puts [format "eco: %d cells added, %d changed or added in all, %.1f min" [llength $added] \
+  [llength $changed] [expr { ([clock seconds] - $started) / 60.0 }]]
+
+# Route the touched nets again, globally
+# -allow_congestion keeps the global router to the changed nets and leaves
+# any overflow to the detailed router.
+set reroute [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] } {
+      dict set reroute [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if { ![$net isSpecial] && (![dict exists $nets_before $name]
+                             || [dict get $nets_before $name] ne [net_pins $net]) } {
+    dict set reroute $name $net
+  }
+}
+foreach net [dict values $reroute] {
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/${prefix}_congestion.rpt
+foreach net [dict values $reroute] {
+  if { [llength [$net getGuides]] == 0 } {
+    error "eco: net [$net getName] has no global route"
+  }
+}
+puts [format "eco: %d nets routed globally, %.1f min" [dict size $reroute] \
+  [expr { ([clock seconds] - $started) / 60.0 }]]
+
+# Route in detail and fill
+# A database from global routing goes on to detailed routing in the flow.
+if { $detailed } {
+  set report $::env(REPORTS_DIR)/${prefix}_drc.rpt
+  file delete -force $report
+  set arguments [list -output_drc $report -output_maze $results/maze.log -verbose 1 \
+    -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)]
+  append_env_var arguments dbProcessNode -db_process_node 1
+  append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  log_cmd detailed_route {*}$arguments
+
+  # Count the router's violations in its own report
+  if { ![file exists $report] } {
+    error "eco: the router wrote no report $report"
+  }
+  set violations 0
+  set fh [open $report r]
+  while { [gets $fh line] >= 0 } {
+    if { [string match "violation type:*" [string trim $line]] } {
+      incr violations
+    }
+  }
+  close $fh
+  puts [format "eco: detailed routing left %d violations, %.1f min" $violations \
+    [expr { ([clock seconds] - $started) / 60.0 }]]
+
+  # Fill the rows again
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  if { $violations > 0 } {
+    write_db $results/${prefix}_failed.odb
+    error "eco: the router left $violations violations, kept as ${prefix}_failed.odb"
+  }
+}
+
+# Connect the supplies and write the database
+global_connect
+write_db $results/$::env(ECO_OUTPUT)
+puts "eco: wrote $::env(ECO_OUTPUT)"
