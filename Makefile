@@ -104,17 +104,21 @@ orfs_routing = $(call orfs,$(1),$(2),DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/rou
 
 # Detailed routing saves each iteration and resumes from the newest saved one
 # when the global route and the routing settings are unchanged, so that a
-# stop loses one iteration. DETAILED_ROUTE_END_ITERATION bounds each run of
-# the router, which counts its iterations from 0 again when it resumes.
+# stop loses one iteration. ENGINE_ROUTE_END_ITERATION and
+# TOP_ROUTE_END_ITERATION bound each run of the router, which counts its
+# iterations from 0 again when it resumes. Each level has its own, since the
+# top's routing waits on the engine's stage, which a shared bound would run
+# again.
 DETAIL_ROUTE_SCRIPTS = $(FLOW_SCRIPTS)/detail_route.tcl
-DETAILED_ROUTE_END_ITERATION ?= 64
+ENGINE_ROUTE_END_ITERATION ?= 64
+TOP_ROUTE_END_ITERATION ?= 64
 
-# detail_route DESIGN [VARIABLE=VALUE ...]
+# detail_route DESIGN END-ITERATION [VARIABLE=VALUE ...]
 define detail_route
 key=$$( { cat $(call stamp,$(1),grt); sha256sum $(PROJECT_ROOT)/flow/$(1)/routing.mk $(DETAIL_ROUTE_SCRIPTS) | cut -d' ' -f1; } \
 	  | sha256sum | cut -c1-16 ); \
 	$(call orfs_routing,$(1),run,RUN_SCRIPT=$(FLOW_SCRIPTS)/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route \
-	  DETAILED_ROUTE_KEY=$$key DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION) $(2))
+	  DETAILED_ROUTE_KEY=$$key DETAILED_ROUTE_END_ITERATION=$(2) $(3))
 endef
 
 ENGINE_STITCH_INPUTS = $(FLOW_SCRIPTS)/prepare_cts.tcl \
@@ -148,10 +152,10 @@ engine-grt: engine-cts
 
 engine-route: engine-grt
 	$(call stage,csum_engine,route,$(ENGINE_ROUTE_INPUTS),grt,$(call results,csum_engine)/5_route.odb,\
-	  $(call detail_route,csum_engine) && \
+	  $(call detail_route,csum_engine,$(ENGINE_ROUTE_END_ITERATION)) && \
 	  $(call orfs_routing,csum_engine,do-5_3_fillcell do-5_route do-5_route.sdc) && \
 	  cp $(call results,csum_engine)/5_route.odb $(call results,csum_engine)/5_route_routed.odb,\
-	  end iteration $(DETAILED_ROUTE_END_ITERATION))
+	  end iteration $(ENGINE_ROUTE_END_ITERATION))
 
 # ECO on the routed database
 # The route stage leaves its database as 5_route_routed.odb, and the ECO
@@ -312,35 +316,35 @@ top-grt: top-cts
 # about 48 GB
 top-route: top-grt | engine-route
 	$(call stage,marina_csum,route,$(TOP_ROUTE_INPUTS),grt,$(call results,marina_csum)/5_route.odb,\
-	  $(call detail_route,marina_csum,ENGINE_ABSTRACT=$(ENGINE_EARLY_DIR)) && \
+	  $(call detail_route,marina_csum,$(TOP_ROUTE_END_ITERATION),ENGINE_ABSTRACT=$(ENGINE_EARLY_DIR)) && \
 	  $(call orfs_top_routing,do-5_3_fillcell do-5_route do-5_route.sdc) && \
 	  cp $(call results,marina_csum)/5_route.odb $(call results,marina_csum)/5_route_routed.odb,\
-	  end iteration $(DETAILED_ROUTE_END_ITERATION))
+	  end iteration $(TOP_ROUTE_END_ITERATION))
 
 # The top's ECO reads the engine's final views
-# Slew swaps as at the engine, then the timing ECO on the extracted routes.
-# Where no endpoint misses hold, the swaps are made without new cells, and
-# the routing stays as it is.
-TOP_ECO_INPUTS = $(FLOW_SCRIPTS)/eco_swap.tcl $(FLOW_SCRIPTS)/eco_apply.tcl \
-	$(FLOW_SCRIPTS)/eco_extract.tcl $(TOP_TIMING_ECO_INPUTS)
+# The routed top is timed as it is, then given the timing ECO on its
+# extracted routes. Where no endpoint misses hold and no pin misses its slew
+# limit, the setup swaps are made without new cells and the routing stays.
+TOP_ECO_INPUTS = $(FLOW_SCRIPTS)/eco_apply.tcl $(FLOW_SCRIPTS)/eco_extract.tcl $(TOP_TIMING_ECO_INPUTS)
 TOP_ROUTED_ECO = ECO_PARASITICS=5_4_eco_routed.spef ECO_DATABASE=5_route_routed.odb \
-	ECO_SWAPS=5_4_eco_swaps.txt ECO_OUTPUT=5_route.odb ECO_HOLD_MARGIN=2
+	ECO_SWAPS= ECO_OUTPUT=5_route.odb ECO_HOLD_MARGIN=2
 TOP_RESULTS = $(call results,marina_csum)
 
 top-eco: top-route engine-abstract
 	$(call stage,marina_csum,eco,$(TOP_ECO_INPUTS),route,$(TOP_RESULTS)/5_route.odb,\
-	  $(call orfs_routing,marina_csum,run,RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_eco) && \
 	  $(call eco_run,eco_extract,5_4_eco_extract,ECO_DATABASE=5_route_routed.odb ECO_SPEF=5_4_eco_routed.spef) && \
+	  $(call eco_reports,5_4_eco_routed,$(TOP_ROUTED_ECO)) && \
 	  $(call eco_measure,5_4_eco,$(TOP_ROUTED_ECO)) && \
-	  if [ -s $(TOP_RESULTS)/5_4_eco_hold_func.txt ] || [ -s $(TOP_RESULTS)/5_4_eco_hold_shift.txt ]; then \
+	  if [ -s $(TOP_RESULTS)/5_4_eco_hold_func.txt ] || [ -s $(TOP_RESULTS)/5_4_eco_hold_shift.txt ] || \
+	     ! grep -q ", 0 pins over their slew limit" $(TOP_RESULTS)/5_4_eco_routed_report.txt; then \
 	    $(call eco_run,eco_repair,5_4_eco_repair,ECO_PREFIX=5_4_eco $(TOP_ROUTED_ECO)) && \
 	    $(call eco_run,eco_extract,5_4_eco_extract_final,ECO_DATABASE=5_route.odb ECO_SPEF=5_4_eco_final.spef); \
 	  else \
-	    cat $(TOP_RESULTS)/5_4_eco_setup_swaps.txt >> $(TOP_RESULTS)/5_4_eco_swaps.txt && \
+	    cp $(TOP_RESULTS)/5_4_eco_setup_swaps.txt $(TOP_RESULTS)/5_4_eco_swaps.txt && \
 	    $(call orfs_routing,marina_csum,run,RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply) && \
 	    cp $(TOP_RESULTS)/5_4_eco_routed.spef $(TOP_RESULTS)/5_4_eco_final.spef; \
 	  fi && \
-	  $(call eco_reports,5_4_eco,$(TOP_ROUTED_ECO) ECO_DATABASE=5_route.odb ECO_SWAPS= ECO_PARASITICS=5_4_eco_final.spef) && \
+	  $(call eco_reports,5_4_eco,$(TOP_ROUTED_ECO) ECO_DATABASE=5_route.odb ECO_PARASITICS=5_4_eco_final.spef) && \
 	  rm -f $(TOP_RESULTS)/5_4_eco_routed.spef $(TOP_RESULTS)/5_4_eco_final.spef)
 
 # The merged GDS needs the routed engine

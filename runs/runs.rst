@@ -271,6 +271,16 @@ corners. Runs used 8 threads for the engine and 4 to 8 for the top, and trials 4
      - 3,793 router markers after 2 iterations
      - not counted
      - run16t_top.rst
+   * - 17t
+     - ``marina_csum``
+     - run 16t's tree, timing ECO on the global routes, detailed routing stopped at iteration 16, finish by hand, ``signoff run`` without the DRC deck
+     - -60.2 at SS (sign-off); -10.3 after the ECO on the global routes (-43.3 before)
+     - 54 endpoints (sign-off)
+     - -9.8 at SS, FF passes (sign-off); 832 ECO buffers at global routing
+     - 0
+     - 59 router markers, deck not run
+     - not counted
+     - run17t_top.rst
    * - 15t, trial
      - ``marina_csum``
      - global routing with repair, on run 13's engine views
