@@ -14,8 +14,9 @@ the engine (runs 13 and 15), and 29 of 30 and 19 of 20 at the top (at commit 620
 engine's modules left to their own level. The floorplan check (utilization, pin sides, macro orientation,
 channels and scan flops) passes on both placed levels.
 
-Runs 13 and 14 took both levels through routing with detailed routing stopped after its first
-iteration, so the figures of the layout checks below come from dirty databases. Where a target is
+Run 16 routed the engine to zero violations and signed it off. Run 17t's top stopped detailed
+routing at 59 router markers, so the top's layout figures below come from a routed database with
+known markers. Where a target is
 still missed, the row says so, and the miss stands in the project's list of open sign-off items.
 
 .. list-table::
@@ -101,19 +102,19 @@ still missed, the row says so, and the miss stands in the project's list of open
      - serious
      - 240 ps to the engine pins, 300 ps inside the engine, 55 ps for derate and view error. The
        engine tree uses clock-wire RC for M5 and large buffers.
-     - ``check-clock-tree`` on run 14's routed top and run 13's routed engine: 271.2 ps to each
-       engine pin (limit 240), 443.5 ps inside the engine (limit 300), 714.2 ps on ``clk`` (limit
-       595, missed) and 707.3 ps on ``clk_lite`` (limit 710, met)
+     - ``check-clock-tree`` on run 17t's routed top and run 16's routed engine: 231.4 ps to the
+       engine pins (limit 240), 235.2 ps inside the engine (limit 300), 522.0 ps on ``clk`` (limit
+       595) and 592.3 ps on ``clk_lite`` (limit 710), all met; skew 134.9 ps on ``clk`` (limit
+       100, missed)
    * - DR-11
      - One source point per bump at about 1.4 W/mm2 over an engine gives 2.4% at the top against a
        1.8% share, and 2.6% flat against 2.4%.
      - serious
      - Sources are points on the M9 straps under each bump's pad. The split is 0.4% engine and
        2.0% top.
-     - Sign-off IR with the virus activity and the stated macro powers. Run 13's engine drops
-       0.394% on VDD and 0.348% on VSS (share 0.4%), and run 14's top 2.11% and 2.24% (share
-       2.0%, missed). ``check-ir-flat`` reads 3.235% at 1.25 times the virus current (limit 3%,
-       missed), the worst at ``u_engine_0`` on VSS.
+     - Sign-off IR with the virus activity and the stated macro powers. Run 16's engine drops
+       0.28% (share 0.4%), and run 17t's top 1.95% on VDD and 2.13% on VSS (share 2.0%, missed
+       on VSS at ``u_engine_0``).
    * - DR-12
      - A checksum whose folded sum is 0xFFFF is inserted as 0x0000, which a UDP receiver takes as
        no checksum.
@@ -143,15 +144,15 @@ still missed, the row says so, and the miss stands in the project's list of open
        between M7 landings at a 50 um pitch.
      - minor
      - M7 straps at a pitch of at most 20 um over the engines, and the engine fed at the landings.
-     - Engine IR in run 13's sign-off, fed at the M7 landing points (0.394% and 0.348%)
+     - Engine IR in run 16's sign-off, fed at the M7 landing points (0.28%)
    * - DR-17
      - A fixed trunk with the tap nets built alone leaves gated branches unbalanced, about 84 ps
        with 72 gates.
      - minor
      - Clock gates sit at the taps and every gated net is listed. Skew is shared 40, 40 and 20 ps.
-     - ``check-clock-tree`` at SS and FF on run 14: 548.5 ps of ``clk`` skew, set by the
-       divider's toggle register, which is clocked early on purpose, and 119.8 ps on ``clk_lite``
-       (limit 100, both missed)
+     - ``check-clock-tree`` on run 17t: 134.9 ps of ``clk`` skew, set by the reorder banks'
+       clock pins (limit 100, missed), and 62.7 ps on ``clk_lite`` (met). The divider's toggle
+       register stays out of the ``clk`` group.
    * - DR-18
      - AXI4-Lite pins at the south centre faced the plain channel, 85 um from their registers.
      - minor
@@ -194,9 +195,9 @@ still missed, the row says so, and the miss stands in the project's list of open
      - serious
      - Mode shift holds only ``scan_mode`` by case analysis. ``scan_en`` is free, so shift and
        capture are both timed.
-     - Sign-off hold checks in mode shift at SS and FF. Run 14's top misses by 83 ps at FF in
-       mode shift (741 endpoints), with no repair after global routing, and
-       ``check-flat-timing`` reads -8.6 ps at SS in mode shift
+     - Sign-off hold checks in mode shift at SS and FF. Run 17t's top, with the timing ECO on
+       its global routes, passes at FF in mode shift and misses by 9.0 ps at SS (4 port
+       registers); ``check-flat-timing`` reads -39.9 ps at SS in mode shift
    * - R2-6
      - A segment closes one PDU and opens a short one that ends in the same frame. It finishes two
        digests, and with two entries reserved the second digest word has no place.

@@ -134,6 +134,31 @@ detailed routing again. ``signoff run`` then ran every check but ``drc``, ``benc
            fail hold/shift/SS: -0.009004 ns (at least 0), tx_axis_tuser[112] to u_tx_ingress/g_entry[1].user_q[112]$_DFF_P_/D; 4 of 28612 endpoints miss
    PASS  gatesim      24 of 24 items passed, 785 s
 
+.. code-block:: text
+
+   OPEN  routing      4 of 16 items passed, 1546 s
+           fail rules/Short/M2: 5 ...: net25555 and u_crossbar/net11236 at 309.321 114.435 um, ...
+           fail rules/Rect_Only/M5: 33 ...: clock_trunk_column_1_out at 125.190 143.452 um, ...
+   OPEN  lvs          6 of 7 items passed, 1121 s
+           fail shorts: 5 shorts: net25555 to u_crossbar/net11236 to u_crossbar/net13095, ...
+   OPEN  ir           1 of 2 items passed, 1185 s
+           fail drop/VSS: 2.1271 % (at most 2), 14.9 mV at u_engine_0 (148.428, 229.257)
+   FAIL  clocks       13 of 15 items passed, 1561 s
+           fail pending/port_skew/*: nothing fails under the pending row marina_csum:clocks:port_skew/*: remove the row
+   PASS  sdc          20 of 20 items passed, 1564 s
+   SIGNOFF FAIL marina_csum (not signed off): 16 passed; failed: rtl, crossings, clocks, electrical, goals;
+     open: routing, ir, lvs, slack; not applicable: frozen, antenna, rebuilt, faults; not run: bench,
+     coverage, mutants, drc, record
+
+All 26 markers of the signal routing sit in one spot of the crossbar, at ``u_engine_3``'s pin edge
+(x 303 to 314 um, y 113 to 116 um), among the engine's ``in_data`` pins; the other 33 are
+Rect_Only on M5 along the clock trunk net ``clock_trunk_column_1_out``. Port register skew (31.7
+ps at SS against 47), clock slew at TT (31.5 ps against 60) and VDD's drop (1.95%) now pass. The
+top draws 279.7 mW at the virus activity, and ``check-ir-flat`` reads 3.007% at ``u_engine_0``
+and 3.000% at ``u_engine_1`` on VSS at 1.25 times that current (limit 3%). The check first
+refused the run because it took the status open, a run whose misses stand in the pending list,
+for a check that did not run; it now reads open as run, and its two bad inputs still fail.
+
 The ``rtl`` proof now pairs every register and macro input of the top, and the AXI4-Lite reset's
 synchronizer passes ``crossings``: their pending rows were stale and are removed, as are those of
 capacitance and the ``scan_in[2]`` port buffer. The reset's path into the AXI4-Lite slave, which
@@ -176,6 +201,9 @@ Causes found
   SS. The ECO measured hold only at FF.
 - Clock skew, 134.9 ps: the reorder banks' ``rclk`` at 522.0 ps against engine registers at
   387.1 ps. The reorder macros hang on the register tree and end up its latest sinks.
+
+- IR on VSS, 2.13% at the top and 3.007% flat: the worst drop is at ``u_engine_0``, whose
+  engine draws 50.2 mW now against the 46.1 mW of the grid study (runs/trial16_top_grid.rst).
 
 Not run: ``make top-eco`` on the routed top, the DRC deck, the bench, coverage and mutants (they
 passed on this RTL in the function run), and detailed routing to zero.

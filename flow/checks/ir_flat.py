@@ -29,7 +29,8 @@ def read_report(folder):
     check = report.get("checks", {}).get("ir")
     if check is None:
         raise CheckError(f"{path} has no ir check")
-    if check.get("status") not in ("pass", "fail"):
+    # Open is a run whose misses stand in signoff/pending
+    if check.get("status") not in ("pass", "fail", "open"):
         raise CheckError(f"{path}: the ir check did not run ({check.get('status')})")
     figures = check.get("figures", {})
     if "ir_drop_mv" not in figures:

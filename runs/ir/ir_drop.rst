@@ -92,3 +92,24 @@ Not checked
 
 The routed engine and top have not been run, and every figure here is from a database without
 signal wires.
+
+Routed engine and top, runs 16 and 17t
+--------------------------------------
+
+Sign-off's IR check of run 16's routed engine and of run 17t's routed top, with the virus
+activity of ``+test=virus`` and the stated macro powers, and ``make check-ir-flat`` on the two
+runs (``IR_ENGINE_RUN`` and ``IR_TOP_RUN``). The top's grid has the M7 pairs over every engine's
+middle and the denser M8 of c7981f7 and 7350b82.
+
+========================================  ====================  ====================
+Level                                     Worst VDD             Worst VSS
+========================================  ====================  ====================
+Engine, 50.2 mW                           1.740 mV (0.25%)      1.951 mV (0.28%)
+Top, 279.7 mW                             13.6 mV (1.95%)       14.9 mV (2.13%)
+Flat, 1.25 x                              2.566% (u_engine_1)   3.007% (u_engine_0)
+========================================  ====================  ====================
+
+The top's VSS misses its 2.0% share at ``u_engine_0``, and the flat sum misses 3% on VSS at
+``u_engine_0`` (3.007%) and ``u_engine_1`` (3.000%). ``csum_engine_ir.png`` and
+``marina_csum_ir.png`` are the maps of these two runs, at 0 to 2.8 mV and 0 to 14 mV, VDD above
+VSS. Run 17t's top was finished from a routing with 59 router markers (run17t_top.rst).

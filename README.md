@@ -17,7 +17,8 @@ passed, 5 not applicable). The top (run 17t) was routed on the current RTL with 
 global routes, but its detailed routing stalled at 59 router markers, so it was finished by hand
 from the last saved iteration and signed off without the DRC deck. It misses setup by 60.2 ps,
 hold at SS by 9.8 ps, the slew limit on 185 pins, the top's IR share on VSS by 0.13 points and
-clock skew by 35 ps; its `rtl`, `equiv`, crossing and gate-level checks pass. RTL freeze stands
+clock skew by 35 ps; its `rtl`, `equiv`, crossing, gate-level, clock, port skew and SDC checks
+pass. RTL freeze stands
 at commit 3d0cc92, with two later changes for reasons from reports (commits 7308618 and ceb062a).
 
 ## Targets and measured results
@@ -45,12 +46,12 @@ unless the row says otherwise. runs/runs.rst has every run.
 | Top trunk to each engine clock pin | at most 240 ps | 231.4 ps | run 17t, `check-clock-tree` |
 | Clock insertion through the hierarchy | 595 ps on `clk`, 710 ps on `clk_lite` | 522.0 ps on `clk`, 592.3 ps on `clk_lite` | run 17t, `check-clock-tree` |
 | Clock skew | at most 100 ps | 134.9 ps on `clk` (reorder banks' `rclk` latest), 62.7 ps on `clk_lite` | run 17t, `check-clock-tree` |
-| Clock slew at TT | at most 60 ps | engine 51.2 ps | run 16 |
-| Port register skew | within 47 ps of the mean | engine 43.5 ps | run 16 |
+| Clock slew at TT | at most 60 ps | engine 51.2 ps, top 31.5 ps | runs 16 and 17t |
+| Port register skew | within 47 ps of the mean | engine 43.5 ps, top 31.7 ps at SS (2,930 port registers) | runs 16 and 17t |
 | Slew at SS | 0.32 ns | engine passes; top 185 pins over, worst 0.58 ns | runs 16 and 17t |
 | Starting utilization, engine | 54%, cells and macros | 54.0% at the floorplan | run 16 |
 | Plain channels at the top | at most 12 um | 11.448 um between the engine columns | run 17t |
-| Static IR drop | at most 3% at 1.25 x virus current (0.4% engine, 2.0% top at the virus current) | engine 0.28% (50.2 mW); top 1.95% on VDD and 2.13% on VSS (280 mW) | runs 16 and 17t |
+| Static IR drop | at most 3% at 1.25 x virus current (0.4% engine, 2.0% top at the virus current) | engine 0.28% (50.2 mW); top 1.95% on VDD and 2.13% on VSS (279.7 mW); flat 3.007% at 1.25 x on VSS at `u_engine_0` | runs 16 and 17t, `check-ir-flat` |
 | Coverage | 90% of lines and branches at both levels | 100% and 100% at both levels | run 16 (engine), `.ci/run` at commit 4c4bbac |
 | Mutants | 26 of 30 and 14 of 20 at each level | engine 28/30 and 20/20; top 29/30 and 19/20 with the engine's modules left to their own level | run 16; top at commit 620d702 |
 | Power virus access rates | every staging, context and reorder macro every cycle | 0.500, 0.500 and 1.000 accesses per macro per cycle, the most that the function allows (runs/ir/ir_virus.rst) | bench `+test=virus` |
@@ -67,7 +68,8 @@ Closed:
   database, and a swap ECO on the routed engine.
 - The engine, signed off (run 16g, SIGNOFF PASS).
 - At the top, on run 17t: the `rtl` and `equiv` proofs, crossings, gate-level simulation, grid,
-  placement, macros, corners and parasitics pass in sign-off; clock insertion on both clocks, the
+  placement, macros, corners, parasitics, power, clocks (port register skew and clock slew), SDC,
+  constraints and exceptions pass in sign-off; clock insertion on both clocks, the
   trunk to the engines and the engine tree pass `check-clock-tree`.
 - CI (`make ci`, 12 steps): the model tests, the function checks of both levels, the own checks'
   bad inputs, the engine through placement with its placed and floorplan checks, and
@@ -78,13 +80,15 @@ Closed:
   fail on its bad input in tests/cases.
 
 Open (each with its figure in signoff/pending, causes in runs/run17t_top.rst):
-- The top's detailed routing stalls near 60 markers (5 shorts in the crossbar in run 17t), and
+- The top's detailed routing stalls near 60 markers, all in one spot of the crossbar at
+  `u_engine_3`'s pin edge (5 LVS shorts in run 17t) but 33 on the clock trunk's M5 wire, and
   resuming from a saved iteration stops on DRT-1231 at the top.
 - Setup at the receive ingress's gate enables, whose clock pins sit 138 ps before the mean arrival
   that the input budget counts from; the fix is in the RTL and not made yet.
 - Slew on 185 pins at SS, and behind it the flat setup miss into the engines' seed registers.
 - Hold at SS at the transmit ingress's port registers; the ECO measures hold at FF only.
-- Clock skew from the reorder banks' clock pins, IR on VSS at the top (2.13%), and the flat IR.
+- Clock skew from the reorder banks' clock pins, IR on VSS at the top (2.13%), and the flat IR on
+  VSS (3.007% and 3.000% at `u_engine_0` and `u_engine_1`).
 - The engine's Liberty views ignore input slew in their setup and hold checks (`handoff-check`,
   up to 229.6 ps optimistic on runs 13 and 14).
 - The top's mutant survivors that no port can show have no assertion yet.
