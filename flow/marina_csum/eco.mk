@@ -9,13 +9,17 @@ include $(dir $(lastword $(MAKEFILE_LIST)))routing.mk
 export ECO_SETUP_MARGIN = 5
 export ECO_SETUP_ROUNDS = 6
 
-# Hold: a chain of buffers in front of each endpoint under the margin
-# One BUFx2 of RVT adds about 9 ps at FF and at most 35 ps at SS with its
-# wire, as read from the first ECO on run 16t's global routes.
-export ECO_HOLD_CELL      = BUFx2_ASAP7_75t_R
-export ECO_HOLD_CELL_FAST = 9
-export ECO_HOLD_CELL_SLOW = 35
-export ECO_HOLD_MAX_CELLS = 8
+# Hold: a chain of buffers in front of each endpoint under the margin, at FF
+# and at SS
+# One BUFx2 of RVT adds about 9 ps at FF, and 25 to 35 ps at SS with its
+# wire, as read from the first ECO on run 16t's global routes. Run 17t's top
+# passed hold at FF after that ECO and missed by 9.8 ps at SS, which it had
+# not measured.
+export ECO_HOLD_CELL          = BUFx2_ASAP7_75t_R
+export ECO_HOLD_CELL_FAST     = 9
+export ECO_HOLD_CELL_SLOW_MIN = 25
+export ECO_HOLD_CELL_SLOW     = 35
+export ECO_HOLD_MAX_CELLS     = 8
 
 # Detailed routing of the changed nets on the routed top
 export ECO_ROUTE_END_ITERATION = 20

@@ -1,10 +1,11 @@
-# ECO: delay the hold misses
+# ECO: repair slew and delay the hold misses
 
-# Each endpoint that misses hold in either mode gets a chain of buffers in
-# front of its pin, as long as its worse mode needs at the fast corner and
-# no longer than its setup slack at the slow corner allows. Only the new
-# cells are legalised and only the nets that they touch are routed again,
-# globally, and in detail where the database was routed in detail.
+# repair_design clears slew, capacitance and fanout. Each endpoint that
+# misses hold in either mode at either corner gets a chain of buffers in
+# front of its pin, as long as its worst case needs and no longer than its
+# setup slack at the slow corner allows. Only the new and changed cells are
+# legalised and only the nets that they touch are routed again, globally,
+# and in detail where the database was routed in detail.
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(PROJECT_ROOT)/flow/scripts/eco_common.tcl
@@ -19,32 +20,39 @@ set dbu [$block getDbUnitsPerMicron]
 set results $::env(RESULTS_DIR)
 set started [clock seconds]
 
-# Take the larger need of the two modes at each endpoint
+# Count the cells that each endpoint needs at its worst corner and mode
+# A cell adds at least ECO_HOLD_CELL_FAST at FF and ECO_HOLD_CELL_SLOW_MIN
+# at SS.
 set hold_margin $::env(ECO_HOLD_MARGIN)
+set least_delay [dict create fast $::env(ECO_HOLD_CELL_FAST) slow $::env(ECO_HOLD_CELL_SLOW_MIN)]
+set max_cells $::env(ECO_HOLD_MAX_CELLS)
 set need [dict create]
-foreach mode {func shift} {
-  set fh [open $results/${prefix}_hold_$mode.txt r]
-  while { [gets $fh line] >= 0 } {
-    lassign $line pin slack
-    set amount [expr { $hold_margin - $slack }]
-    if { ![dict exists $need $pin] || [dict get $need $pin] < $amount } {
-      dict set need $pin $amount
+set wanted [dict create]
+foreach corner {fast slow} {
+  foreach mode {func shift} {
+    set fh [open $results/${prefix}_hold_${corner}_$mode.txt r]
+    while { [gets $fh line] >= 0 } {
+      lassign $line pin slack
+      set amount [expr { $hold_margin - $slack }]
+      set cells [expr { min($max_cells, int(ceil($amount / [dict get $least_delay $corner]))) }]
+      if { ![dict exists $wanted $pin] || [dict get $wanted $pin] < $cells } {
+        dict set wanted $pin $cells
+        dict set need $pin $amount
+      }
     }
+    close $fh
   }
-  close $fh
 }
 
 # Size each chain against the setup slack at the pin
 # A port or an endpoint without setup room keeps its miss, which is listed.
 set hold_cell $::env(ECO_HOLD_CELL)
-set fast_delay $::env(ECO_HOLD_CELL_FAST)
 set slow_delay $::env(ECO_HOLD_CELL_SLOW)
 set setup_margin $::env(ECO_SETUP_MARGIN)
-set max_cells $::env(ECO_HOLD_MAX_CELLS)
 set chains [dict create]
 set short 0
 dict for {pin amount} $need {
-  set cells [expr { min($max_cells, int(ceil($amount / $fast_delay))) }]
+  set cells [dict get $wanted $pin]
   if { [string first / $pin] < 0 } {
     puts "eco: hold endpoint $pin is a port, [format %.1f $amount] ps short"
     incr short

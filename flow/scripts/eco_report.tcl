@@ -10,14 +10,19 @@ eco_read_database
 eco_time_mode $mode
 
 # Report the worst endpoints
-set delay [expr { $corner eq "slow" ? "max" : "min" }]
-report_checks -path_delay $delay -group_path_count 10 -format end
-set line [format "eco: %s %s at %s in mode %s, %s" $::env(ECO_DATABASE) \
-  [expr { $delay eq "max" ? "setup" : "hold" }] $corner $mode [eco_summary $delay]]
-if { $corner eq "slow" } {
-  append line ", [sta::max_slew_violation_count] pins over their slew limit"
+# Setup at the slow corner only, hold at both.
+set delays [expr { $corner eq "slow" ? {max min} : {min} }]
+set lines {}
+foreach delay $delays {
+  report_checks -path_delay $delay -group_path_count 10 -format end
+  set line [format "eco: %s %s at %s in mode %s, %s" $::env(ECO_DATABASE) \
+    [expr { $delay eq "max" ? "setup" : "hold" }] $corner $mode [eco_summary $delay]]
+  if { $delay eq "max" } {
+    append line ", [sta::max_slew_violation_count] pins over their slew limit"
+  }
+  puts $line
+  lappend lines $line
 }
-puts $line
 set fh [open $::env(RESULTS_DIR)/$::env(ECO_PREFIX)_report.txt a]
-puts $fh $line
+puts $fh [join $lines \n]
 close $fh
