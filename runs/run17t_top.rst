@@ -198,7 +198,9 @@ Causes found
   ``seed_held_data`` on ``clk``, behind those slow slews. Sign-off times the engine by its Liberty
   view, whose setup ignores input slew, and does not see it (``handoff-check``).
 - Hold at SS, -9.8 ps, and flat hold at SS, -40.0 ps: port registers clocked after the mean at
-  SS. The ECO measured hold only at FF.
+  SS. The ECO measured hold only at FF. It now lists and repairs hold at both corners (f53f0c6):
+  on run 16t's global routes, hold at SS went from -14.1 ps (func) and -58.6 ps (shift) to +7.9
+  and +7.6 ps with 848 cells. That version has not been through a routed top.
 - Clock skew, 134.9 ps: the reorder banks' ``rclk`` at 522.0 ps against engine registers at
   387.1 ps. The reorder macros hang on the register tree and end up its latest sinks.
 
