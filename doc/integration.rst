@@ -6,11 +6,13 @@ the hardened engine partition ``csum_engine``, clocked at 941 ps. This guide is 
 place the block in a chip. It gives the views that you receive and how to read them, and what the
 chip must provide at the block's edge: clocks, resets, port timing, test access and power.
 
-The design is **not signed off**. The views come from the last routed pair, run 13's engine and
-run 14's top, which was built on run 13's engine views. Detailed routing of both levels stopped
-after the router's first iteration, and both levels fail sign-off. Every open item is listed in
-the section Known misses and weaknesses. The views are fit for floorplanning, timing budgets and
-early integration, not for tape-out.
+The design is **not signed off**. The engine is signed off in run 16. The top was routed in run
+17t on the current RTL, but its detailed routing stopped with 59 router markers, and it fails
+sign-off on setup, hold at SS, slew, IR on ``VSS`` and clock skew. The views come from the routed
+databases that the flow leaves, run 16's engine and run 17t's top, where ``make handoff`` was run
+again; figures below that name run 13 or run 14 come from the earlier pair and were not measured
+again. Every open item is listed in the section Known misses and weaknesses. The views are fit for
+floorplanning, timing budgets and early integration, not for tape-out.
 
 Views
 -----
@@ -179,9 +181,9 @@ each read flat at one corner. The SDC's reference register
 ``u_rx_ingress/g_entry[0].data_q[509]$_DFF_P_`` took its ``clk`` 489.5 to 566.6 ps after the pin at
 SS and 358.6 to 415.1 ps at FF (early and late, with the 5% derates), within 4 ps of the mean at
 both corners. The specification allows at most 595 ps of insertion through both levels on ``clk``
-and 100 ps of skew (Marina-CSUM specification, section Clock tree). Run 14 measured 714.2 ps and
-548.5 ps, the earliest pin being the divider's toggle register, which is clocked early on purpose
-(``check-clock-tree``).
+and 100 ps of skew (Marina-CSUM specification, section Clock tree). Run 17t measured 522.0 ps and
+134.9 ps, the latest pins being the reorder banks' clock pins, and its mean register arrival at
+the top was 443.3 ps at SS and 302.7 ps at FF in sign-off (``check-clock-tree``, ``signoff``).
 
 Drive ``clk`` no weaker than a ``BUFx4_ASAP7_75t_L``, which the SDC assumes at every input, clock
 included.
@@ -343,19 +345,17 @@ Source points       5 along each strap under a pad, 435 on ``VDD`` and 480 on ``
 Each bump must cover at least one M9 strap of its own rail. If your bump array differs in pitch,
 pad size or position, the block's drop must be analysed again.
 
-At the power-virus activity the block draws 249.1 mW (run 14), of which each engine draws 46.1 mW
-(run 13). Those runs used the earlier virus traffic. The virus now drives the staging, context and
-reorder macros at the highest rates that the function allows, and has not yet been through power
-and IR analysis (Power virus for IR sign-off, sections Frame mix and Access rates). The static IR
-drop must be at most 3% per rail at 1.25 times the virus current, which is 2.4% at the virus
-current, shared as follows (Marina-CSUM specification, section Power grid and IR drop).
+At the power-virus activity the block draws 279.7 mW (run 17t), of which each engine draws
+50.2 mW (run 16). The static IR drop must be at most 3% per rail at 1.25 times the virus current,
+which is 2.4% at the virus current, shared as follows (Marina-CSUM specification, section Power
+grid and IR drop).
 
 ==============================================  ========  ============================================  ======
 Part                                            Budget    Measured                                      Run
 ==============================================  ========  ============================================  ======
-Engine, from the top's M7 landings              0.4%      0.394% on ``VDD``, 0.348% on ``VSS``          13
-Top, from the bumps to each engine's pins       2.0%      2.11% on ``VDD``, 2.24% on ``VSS``            14
-Flat, at 1.25 times the virus current           3.0%      3.235% at ``u_engine_0`` on ``VSS``           14
+Engine, from the top's M7 landings              0.4%      0.25% on ``VDD``, 0.28% on ``VSS``            16
+Top, from the bumps to each engine's pins       2.0%      1.95% on ``VDD``, 2.13% on ``VSS``            17t
+Flat, at 1.25 times the virus current           3.0%      3.007% at ``u_engine_0`` on ``VSS``           16, 17t
 ==============================================  ========  ============================================  ======
 
 The 3% is counted from the bumps, and the block takes all of it, so none is left to the chip.
@@ -365,10 +365,10 @@ chip's own supply budget on top of the block's. The block already exceeds its sh
 Known misses and weaknesses
 ---------------------------
 
-The design is not signed off. The full sign-off of the engine (run 13) and of the top (run 14)
-fails, and the top's ``levels`` check fails because the engine's does. Each item below is in the
-project's list of open sign-off items or in the open list of the Marina-CSUM README (section What
-is closed and what is open), with the run that measured it.
+The design is not signed off. The engine's full sign-off passes (run 16g). The top's sign-off of
+run 17t ran without the DRC deck and fails. Each item below is in the project's list of open
+sign-off items or in the open list of the Marina-CSUM README (section What is closed and what is
+open), with the run that measured it.
 
 .. list-table::
    :header-rows: 1
@@ -377,59 +377,35 @@ is closed and what is open), with the run that measured it.
      - Miss
      - Run
    * - Routing
-     - Detailed routing stopped after the router's first iteration: 29,001 markers and 4,204 shorts in the engine, 17,164 violations and 3,654 shorts in the top
-     - 13, 14
+     - Detailed routing of the top stalled at 59 router markers: 26 at ``u_engine_3``'s pin edge in the crossbar, 33 on the clock trunk's M5 wire
+     - 17t
    * - DRC
-     - 15 deck rules that stock blocks keep broken in the engine, 3,340 markers in 19 rules on 331 of 1,653 windows at the top, most of them M4 spacing and bends
-     - 13, 14
+     - The deck was not run on the top
+     - 17t
    * - LVS
-     - 1,625 shorts in the engine and 1,820 at the top, ``VDD`` to ``VSS`` among them
-     - 13, 14
-   * - Setup, engine
-     - -94 ps at SS at the enable of clock gate ``u_context/_6726_`` (94 endpoints)
-     - 13
-   * - Hold, engine
-     - -39 ps at FF and -11 ps at TT into ``u_aligner`` registers (76 endpoints at FF)
-     - 13
+     - 5 shorts at the top, where routing stalled
+     - 17t
    * - Setup, top
-     - -296 ps at SS from ``s_axil_aresetn`` to ``lite_reset_stage_q``, 98 endpoints in all
-     - 14
+     - -60.2 ps at SS from ``rx_axis_tvalid`` to the receive ingress's entry-gate enables (54 endpoints)
+     - 17t
    * - Setup, flat
-     - -364.2 ps at SS on the crossbar paths into ``u_engine_2``
-     - 14
+     - -182.1 ps at SS from ``u_lite_regs``' seed data into each engine's ``seed_held_data``
+     - 17t
    * - Hold, top
-     - -47 ps at FF in mode func (664 endpoints) and -83 ps at FF in mode shift (741), with no repair after global routing
-     - 14
+     - -9.8 ps at SS in mode func and -9.0 ps in mode shift at the transmit ingress's port registers; FF passes
+     - 17t
    * - Hold, flat
-     - -46.3 ps at FF, and -8.6 ps at SS in mode shift
-     - 14
-   * - Clock insertion
-     - 714.2 ps on ``clk`` against 595, 271.2 ps from the port to each engine's first clock cell against 240, and 443.5 ps inside the engine against 300
-     - 14
+     - -40.0 ps at SS in mode func, -39.9 ps in mode shift, -2.8 ps at FF
+     - 17t
    * - Clock skew
-     - 548.5 ps on ``clk`` against 100, 119.8 ps on ``clk_lite``, and port register skew of 81.6 ps at SS against 47
-     - 14
-   * - Clock slew
-     - 108.5 ps at TT on 6 engine clock pins and 79.1 ps on 36 top clock pins, against 60
-     - 13, 14
+     - 134.9 ps on ``clk`` against 100, the reorder banks' ``rclk`` the latest pins; insertion (522.0 ps on ``clk``, 592.3 ps on ``clk_lite``) passes
+     - 17t
    * - Slew
-     - 156 engine pins and 1,077 top pins over 0.32 ns at SS, the worst ``scan_mode`` at the clock mux (1.83 ns)
-     - 13, 14
-   * - Capacitance
-     - 9 driver pins in ``u_lite_regs`` over their limit, the worst 101.2 fF against 92.16
-     - 14
-   * - Port buffers
-     - ``scan_out[3:0]`` of the engine and ``scan_in[2]`` of the top have no port buffer
-     - 13, 14
+     - 185 top pins over 0.32 ns at SS, the worst 0.58 ns
+     - 17t
    * - IR drop
-     - Top 2.11% on ``VDD`` and 2.24% on ``VSS`` against 2.0%, flat 3.235% at 1.25 times the virus current against 3%
-     - 14
-   * - Equivalence
-     - 1,500 of 9,338 engine and 3,326 of 8,159 top register next states, 2,827 of 3,472 top macro inputs and the engine's ``slot_free`` output not proved equal to the RTL
-     - 13, 14
-   * - Crossings
-     - The AXI4-Lite reset's synchronizer is in the RTL, not in run 14's layout
-     - 14
+     - Top 2.13% on ``VSS`` against 2.0%, flat 3.007% at 1.25 times the virus current against 3%
+     - 17t
    * - Performance
      - Back-to-back 64-byte frames of one context retire about one every 12 cycles
      - RTL
@@ -438,10 +414,13 @@ is closed and what is open), with the run that measured it.
      - RTL
    * - Size
      - The engine is about 2.5 times its planned cell count
-     - 13
+     - 16
 
 The hand-off itself has the following weaknesses, found by ``make handoff`` and
-``make handoff-check`` on run 13's engine and run 14's top.
+``make handoff-check`` on run 13's engine and run 14's top. On run 16's engine and run 17t's top
+the LEF and SDC checks pass, and the Liberty view reads up to 203.6 ps more optimistic than flat
+timing in setup at SS (``u_engine_2/seed_data[47]``) and 136.8 ps at FF; the table below is run
+14's.
 
 * The engine's Liberty view is optimistic against flat timing. Its setup and hold checks are
   single values, independent of the input slew, and 990 of the engine's 2,840 timed inputs see
