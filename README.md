@@ -26,7 +26,7 @@ at commit 3d0cc92, with two later changes for reasons from reports (commits 7308
 The engine's figures come from run 16 (flow at commit 5eb9775, ECO at c3d7a71, sign-off runs 16f
 and 16g on the scripts of commit c3d7a71 and the configuration of commit 5dda8f9). The top's come
 from run 17t (flow at commit 1fd6aa0, finish by hand from the router's fifteenth iteration,
-sign-off without the DRC deck on the configuration of the commit that records it). Timing is at
+sign-off without the DRC deck on the configuration of commit eba80ff). Timing is at
 the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 28 ps of setup uncertainty, from sign-off
 unless the row says otherwise. runs/runs.rst has every run.
 
@@ -64,8 +64,9 @@ Closed:
 - The full RTL of every unit of the plan, with all 24 macros behind wrappers, and the
   self-checking testbench: 12 runs pass at both levels with 100% line and branch coverage.
 - Synthesis, floorplan, power grid, scan, placement, clock trees, routing and GDS of both levels
-  from committed scripts, with a timing ECO at the top on its global routes and on its routed
-  database, and a swap ECO on the routed engine.
+  from committed scripts, with a timing ECO at the top on its global routes and a swap ECO on
+  the routed engine. The same timing ECO on the routed top is scripted (`make top-eco`) but has
+  not been run.
 - The engine, signed off (run 16g, SIGNOFF PASS).
 - At the top, on run 17t: the `rtl` and `equiv` proofs, crossings, gate-level simulation, grid,
   placement, macros, corners, parasitics, power, clocks (port register skew and clock slew), SDC,
