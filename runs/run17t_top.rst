@@ -204,6 +204,12 @@ Causes found
 - Clock skew, 134.9 ps: the reorder banks' ``rclk`` at 522.0 ps against engine registers at
   387.1 ps. The reorder macros hang on the register tree and end up its latest sinks.
 
+- Routing stall: ``u_engine_3``'s ``in_data`` pins stand on its north edge at a pitch of
+  0.288 um (63 pins between x = 300 and 318 um), and a read of the finished database counts 779
+  standard cells in the 18 by 14 um box in front of them (x 300 to 318 um, y 108 to 122 um), the
+  crossbar's last stage packed against the pins. The markers sit in that box. A placement
+  density limit or a partial blockage along the engines' pin edges is the next thing to try; it
+  was not tried.
 - IR on VSS, 2.13% at the top and 3.007% flat: the worst drop is at ``u_engine_0``, whose
   engine draws 50.2 mW now against the 46.1 mW of the grid study (runs/trial16_top_grid.rst).
 
