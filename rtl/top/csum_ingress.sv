@@ -65,9 +65,13 @@ module csum_ingress #(
   assign accept = axis_tvalid & ready_q;
   assign axis_tready = ready_q;
 
-  // Gate each entry on its own load
-  assign entry_load[0] = accept & ~write_pointer_q;
-  assign entry_load[1] = accept & write_pointer_q;
+  // Load the free entry in every ready cycle
+  // The enable comes from registers only, because the gates' clock pins sit
+  // at their branch roots and leave the port too little of the input budget
+  // (run 17t). While ready_q is set the entry at the write pointer holds no
+  // beat, and only an accepted beat advances the pointer and the count.
+  assign entry_load[0] = ready_q & ~write_pointer_q;
+  assign entry_load[1] = ready_q & write_pointer_q;
 
   for (genvar k = 0; k < 2; k++) begin : g_entry
     csum_clock_gate u_entry_gate (
@@ -208,6 +212,9 @@ module csum_ingress #(
   // Check the credit range
   a_free_range: assert property (@(posedge clk) disable iff (!core_rst_n)
     free_q <= 9'd256);
+
+  a_load_free: assert property (@(posedge clk) disable iff (!rst_n)
+    !ready_q || count_q != 2'd2);
 
   a_grant_valid: assert property (@(posedge clk) disable iff (!core_rst_n || !rst_n)
     !grant || head_valid);
