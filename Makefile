@@ -111,7 +111,10 @@ orfs_routing = $(call orfs,$(1),$(2),DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/rou
 # again.
 DETAIL_ROUTE_SCRIPTS = $(FLOW_SCRIPTS)/detail_route.tcl
 ENGINE_ROUTE_END_ITERATION ?= 64
-TOP_ROUTE_END_ITERATION ?= 64
+# Run 17t's top reached 67 markers in 12 iterations, and each later one took
+# 16 to 20 minutes for a few markers. The top's ECO stage routes the nets of
+# any that are left again.
+TOP_ROUTE_END_ITERATION ?= 16
 
 # detail_route DESIGN END-ITERATION [VARIABLE=VALUE ...]
 define detail_route
@@ -303,9 +306,11 @@ endef
 # Repair timing on the global routes before detailed routing
 # The stock repair after global routing legalised the whole top after each
 # buffer and ran for hours (trial 15t). The ECO does the same work in minutes
-# with a hold margin of 8 ps for the error of the estimate.
+# with a hold margin of 8 ps and a slew margin of 20% for the error of the
+# estimate.
 TOP_GRT_ECO = ENGINE_ABSTRACT=$(ENGINE_EARLY_DIR) ECO_PARASITICS=global_routing \
-	ECO_DATABASE=5_1_grt_global.odb ECO_SWAPS= ECO_OUTPUT=5_1_grt.odb ECO_HOLD_MARGIN=8
+	ECO_DATABASE=5_1_grt_global.odb ECO_SWAPS= ECO_OUTPUT=5_1_grt.odb ECO_HOLD_MARGIN=8 \
+	ECO_SLEW_MARGIN=20
 top-grt: top-cts
 	$(call stage,marina_csum,grt,$(TOP_GRT_INPUTS),cts,$(call results,marina_csum)/5_1_grt.odb,\
 	  $(call orfs_top_late,do-5_1_grt) && \
@@ -325,12 +330,16 @@ top-route: top-grt | engine-route
 
 # The top's ECO reads the engine's final views
 # The routed top is timed as it is, then given the timing ECO on its
-# extracted routes. Where no endpoint misses hold and no pin misses its slew
-# limit, the setup swaps are made without new cells and the routing stays.
+# extracted routes. Where no endpoint misses hold, no pin misses its slew
+# limit and the router left no marker, the setup swaps are made without new
+# cells and the routing stays. Otherwise the ECO's detailed routing also
+# routes the nets of the router's last markers again.
 TOP_ECO_INPUTS = $(FLOW_SCRIPTS)/eco_apply.tcl $(FLOW_SCRIPTS)/eco_extract.tcl $(TOP_TIMING_ECO_INPUTS)
-TOP_ROUTED_ECO = ECO_PARASITICS=5_4_eco_routed.spef ECO_DATABASE=5_route_routed.odb \
-	ECO_SWAPS= ECO_OUTPUT=5_route.odb ECO_HOLD_MARGIN=2
 TOP_RESULTS = $(call results,marina_csum)
+TOP_ROUTE_MARKERS = $(FLOW_BUILD)/marina_csum/reports/asap7/marina_csum/base/5_route_drc.rpt
+TOP_ROUTED_ECO = ECO_PARASITICS=5_4_eco_routed.spef ECO_DATABASE=5_route_routed.odb \
+	ECO_SWAPS= ECO_OUTPUT=5_route.odb ECO_HOLD_MARGIN=2 ECO_SLEW_MARGIN=10 \
+	ECO_ROUTE_MARKERS=$(TOP_ROUTE_MARKERS)
 
 top-eco: top-route engine-abstract
 	$(call stage,marina_csum,eco,$(TOP_ECO_INPUTS),route,$(TOP_RESULTS)/5_route.odb,\
@@ -338,7 +347,8 @@ top-eco: top-route engine-abstract
 	  $(call eco_reports,5_4_eco_routed,$(TOP_ROUTED_ECO)) && \
 	  $(call eco_measure,5_4_eco,$(TOP_ROUTED_ECO)) && \
 	  if [ -n "$$(cat $(TOP_RESULTS)/5_4_eco_hold_*_*.txt)" ] || \
-	     grep "pins over their slew limit" $(TOP_RESULTS)/5_4_eco_routed_report.txt | grep -qv ", 0 pins over"; then \
+	     grep "pins over their slew limit" $(TOP_RESULTS)/5_4_eco_routed_report.txt | grep -qv ", 0 pins over" || \
+	     grep -q "violation type" $(TOP_ROUTE_MARKERS); then \
 	    $(call eco_run,eco_repair,5_4_eco_repair,ECO_PREFIX=5_4_eco $(TOP_ROUTED_ECO)) && \
 	    $(call eco_run,eco_extract,5_4_eco_extract_final,ECO_DATABASE=5_route.odb ECO_SPEF=5_4_eco_final.spef); \
 	  else \

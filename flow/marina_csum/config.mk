@@ -47,6 +47,8 @@ export PRE_FLOORPLAN_TCL       = $(PROJECT_ROOT)/flow/scripts/outline_top.tcl
 export FOOTPRINT_TCL           = $(PROJECT_ROOT)/flow/scripts/floorplan_top.tcl
 export MACRO_ROWS_HALO_X       = 2.16
 export MACRO_ROWS_HALO_Y       = 2.16
+# No rows within 16 of them from each engine's pin edge (4.32 um)
+export TOP_ENGINE_PIN_HALO     = 4.32
 export MACRO_PLACE_HALO        = 2.16 2.16
 export PDN_TCL                 = $(PROJECT_ROOT)/flow/scripts/pdn_top.tcl
 export MIN_ROUTING_LAYER       = M2
@@ -55,6 +57,12 @@ export MIN_CLK_ROUTING_LAYER   = M4
 
 # Placement
 export PLACE_DENSITY           = 0.60
+
+# Repair slew 20% below the limit
+# The platform's average wire RC underestimates the routed wires on M2 to M4:
+# run 17t kept 185 pins over the limit at SS, among them BUFx16f wire buffers
+# 250 um apart and one BUFx2 driving the seed data to all four engines.
+export SLEW_MARGIN             = 20
 export PRE_DETAIL_PLACE_TCL    = $(PROJECT_ROOT)/flow/scripts/crossbar_release.tcl
 
 # Place without timing: the timing-driven pass crashes OpenROAD at the top

@@ -38,11 +38,14 @@ export CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_SL
 # registers at 470 ps and the strip west gates' at 509 ps at SS, against a
 # mean of 490 ps over the port registers, so the first chain gained a cell and
 # the second lost one.
-export CLOCK_ROOT_DELAY = divider 6 \
-                         west_gates 8 west_registers 14 \
-                         strip_west_gates 2 strip_west_registers 5 \
-                         strip_east_gates 4 strip_east_registers 6 \
-                         east_gates 2 east_registers 2
+# Every chain then lost two cells. Run 17t clocked the top's registers at 448
+# to 508 ps and the reorder banks at up to 522 ps, against 387 to 467 ps in
+# the engines, which set 134.9 ps of skew against the 100 ps allowed.
+export CLOCK_ROOT_DELAY = divider 4 \
+                         west_gates 6 west_registers 12 \
+                         strip_west_gates 0 strip_west_registers 3 \
+                         strip_east_gates 2 strip_east_registers 4 \
+                         east_gates 0 east_registers 0
 export MIN_CLK_ROUTING_LAYER = M6
 
 # Clock tree: SLVT BUFx12 on M5 wires, repaired after the tree in POST_CTS_TCL
@@ -57,11 +60,12 @@ export FLOW_SDC        = $(PROJECT_ROOT)/flow/constraints/marina_csum_flow.sdc
 # Routing and GDS
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/fastroute_top.tcl
 
-# Leave repair after global routing to the ECO stage
+# Leave repair after global routing to the project's timing ECO
 # In trial 15 the global routes left -16 ps of hold against the 15 ps margin
 # and -25 ps of setup against 5, but the repair legalised the whole top after
-# each buffer and was stopped after 3 hours. The ECO stage repairs both modes
-# on the extracted routes and the engine's final views instead.
+# each buffer and was stopped after 3 hours. The ECO repairs both modes at
+# both corners on the global routes, in the grt stage, and again on the
+# extracted routes with the engine's final views, in the eco stage.
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_REPORT_METRICS = 1
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/final_pre.tcl

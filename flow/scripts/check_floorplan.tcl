@@ -92,6 +92,15 @@ foreach inst $macros {
   set right [expr { [$box xMax] + $halo_x }]
   set bottom [expr { [$box yMin] - $halo_y }]
   set top [expr { [$box yMax] + $halo_y }]
+
+  # Take the macro's own halo where it has one
+  set halo [$inst getHalo]
+  if { $halo ne "NULL" } {
+    set left [expr { [$box xMin] - [$halo xMin] }]
+    set right [expr { [$box xMax] + [$halo xMax] }]
+    set bottom [expr { [$box yMin] - [$halo yMin] }]
+    set top [expr { [$box yMax] + [$halo yMax] }]
+  }
   set rows 0
   foreach row [$block getRows] {
     set row_box [$row getBBox]

@@ -10,7 +10,7 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set band [expr { int($::env(TOP_ENGINE_BAND) * $dbu) }]
-set halo [expr { int($::env(MACRO_ROWS_HALO_Y) * $dbu) }]
+set halo [expr { int($::env(TOP_ENGINE_PIN_HALO) * $dbu) }]
 
 set engines {}
 foreach inst [$block getInsts] {

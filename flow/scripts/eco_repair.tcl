@@ -133,7 +133,12 @@ if { $detailed } {
   est::set_parasitics_src placement
 }
 set slew_before [sta::max_slew_violation_count]
-repair_design
+
+# Aim below the slew limit by the run's margin
+# The routes read slower than the estimate that the repair sizes against:
+# run 17t's global routes kept 56 pins over the limit after this repair,
+# and its routed top 185.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 puts [format "eco: repair_design, %d pins over their slew limit before, %d after, %.1f min" \
   $slew_before [sta::max_slew_violation_count] [expr { ([clock seconds] - $started) / 60.0 }]]
 
@@ -211,6 +216,33 @@ foreach net [$block getNets] {
     dict set reroute $name $net
   }
 }
+# Route the nets of the routing stage's last markers again
+# A router that stalls keeps a few markers in one spot for many iterations.
+# Their nets, ripped up and routed again from their guides after the rest
+# is in place, take another path.
+if { $detailed && [info exists ::env(ECO_ROUTE_MARKERS)] && [file exists $::env(ECO_ROUTE_MARKERS)] } {
+  set marked 0
+  set fh [open $::env(ECO_ROUTE_MARKERS) r]
+  while { [gets $fh line] >= 0 } {
+    if { ![regexp {^\s*srcs:(.*)$} $line -> sources] } {
+      continue
+    }
+    foreach source [regexp -all -inline {net:\S+} $sources] {
+      set name [string map {\\ ""} [string range $source 4 end]]
+      set net [$block findNet $name]
+      if { $net eq "NULL" } {
+        error "eco: marker net $name is not in the database"
+      }
+      if { ![$net isSpecial] && ![dict exists $reroute $name] } {
+        dict set reroute $name $net
+        incr marked
+      }
+    }
+  }
+  close $fh
+  puts "eco: $marked nets of the routing stage's markers routed again"
+}
+
 foreach net [dict values $reroute] {
   set wire [$net getWire]
   if { $wire ne "NULL" } {

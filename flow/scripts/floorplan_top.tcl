@@ -63,6 +63,21 @@ foreach inst [concat $engines $reorder] {
   $inst setPlacementStatus FIRM
 }
 
+# Keep rows further from each engine's pin edge
+# Run 17t's routing stalled in u_engine_3's 2.16 um halo, where 63 pins at a
+# 0.288 um pitch met repair-buffer chains running along it on M2 and M4 (the
+# global routes asked for 117% of M2's tracks there). The row cutter takes an
+# instance's own halo, given in die coordinates, over the flow's.
+set side [expr { round($::env(MACRO_ROWS_HALO_X) * $dbu) }]
+set pin_side [expr { round($::env(TOP_ENGINE_PIN_HALO) * $dbu) }]
+foreach inst $engines {
+  if { [$inst getOrient] eq "MX" } {
+    odb::dbBox_create $inst $side $pin_side $side $side
+  } else {
+    odb::dbBox_create $inst $side $side $side $pin_side
+  }
+}
+
 # Route M2 to M7, M8 and M9 carry power
 set_routing_layers -signal M2-M7 -clock M4-M7
 

@@ -8,8 +8,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the core grid
 # The lower grid is cut around the engines, which carry their own up to M6.
-# M7 runs over everything and lands on the engines' M6 pins, every 8.064 um
-# (126 M7 tracks). The engine columns stand 33 M7 pitches apart, which leaves
+# M7 runs over everything and lands on the engines' M6 pins, every 4.032 um
+# (63 M7 tracks). Run 17t missed the top's IR share on VSS by 0.13 points at
+# u_engine_0 with half as many, while signals took 2.6% of M7's tracks, and
+# M7 and its vias carried about a third of the drop in trial 16. The engine
+# columns stand 66 M7 pitches apart, which leaves
 # an 11.448 um channel, and the offset puts a VSS and VDD pair of M7 across
 # the middle of every engine, where the top's analysis feeds it
 # and where run 14's worst drop sat 1.0 to 1.3 um from the nearest strap of
@@ -22,7 +25,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # bumps.
 set m7_width 0.544
 set m7_spacing 0.096
-set m7_pitch 8.064
+set m7_pitch 4.032
 set m7_offset 1.604
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
