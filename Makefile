@@ -338,7 +338,7 @@ TOP_ECO_INPUTS = $(FLOW_SCRIPTS)/eco_apply.tcl $(FLOW_SCRIPTS)/eco_extract.tcl $
 TOP_RESULTS = $(call results,marina_csum)
 TOP_ROUTE_MARKERS = $(FLOW_BUILD)/marina_csum/reports/asap7/marina_csum/base/5_route_drc.rpt
 TOP_ROUTED_ECO = ECO_PARASITICS=5_4_eco_routed.spef ECO_DATABASE=5_route_routed.odb \
-	ECO_SWAPS= ECO_OUTPUT=5_route.odb ECO_HOLD_MARGIN=2 ECO_SLEW_MARGIN=10 \
+	ECO_SWAPS= ECO_OUTPUT=5_route.odb ECO_HOLD_MARGIN=2 ECO_SLEW_MARGIN=20 \
 	ECO_ROUTE_MARKERS=$(TOP_ROUTE_MARKERS)
 
 top-eco: top-route engine-abstract

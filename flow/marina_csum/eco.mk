@@ -21,5 +21,9 @@ export ECO_HOLD_CELL_SLOW_MIN = 25
 export ECO_HOLD_CELL_SLOW     = 35
 export ECO_HOLD_MAX_CELLS     = 8
 
+# Slew repair sizes the nets that it changes with the wire RC of M2, the
+# slowest of the layers that the top's short nets take
+export ECO_REPAIR_WIRE_LAYER = M2
+
 # Detailed routing of the changed nets on the routed top
 export ECO_ROUTE_END_ITERATION = 20

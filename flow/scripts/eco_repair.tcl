@@ -127,8 +127,13 @@ foreach net [$block getNets] {
 
 # Repair slew, capacitance and fanout
 # On a routed database the resizer keeps the SPEF of each net that it leaves
-# alone and estimates the nets that it changes from their placement.
+# alone and estimates the nets that it changes from their placement, here
+# with M2's wire RC rather than the platform's average. Without any wire RC
+# it took every wire for ideal and added 4 buffers for 182 slew misses on
+# run 17t's routed top; with M2's it added 157 and left 71.
 set_dont_use $::env(DONT_USE_CELLS)
+source $::env(SET_RC_TCL)
+set_wire_rc -signal -layer $::env(ECO_REPAIR_WIRE_LAYER)
 if { $detailed } {
   est::set_parasitics_src placement
 }
@@ -228,8 +233,12 @@ if { $detailed && [info exists ::env(ECO_ROUTE_MARKERS)] && [file exists $::env(
       continue
     }
     foreach source [regexp -all -inline {net:\S+} $sources] {
-      set name [string map {\\ ""} [string range $source 4 end]]
+      set name [string range $source 4 end]
       set net [$block findNet $name]
+      if { $net eq "NULL" } {
+        set name [string map {\\ ""} $name]
+        set net [$block findNet $name]
+      }
       if { $net eq "NULL" } {
         error "eco: marker net $name is not in the database"
       }
@@ -288,11 +297,12 @@ if { $detailed } {
     [expr { ([clock seconds] - $started) / 60.0 }]]
 
   # Fill the rows again
+  # Violations that the router leaves go on to finish, as they do from the
+  # routing stage, and sign-off's routing and DRC checks list them.
   filler_placement $::env(FILL_CELLS)
   check_placement
   if { $violations > 0 } {
-    write_db $results/${prefix}_failed.odb
-    error "eco: the router left $violations violations, kept as ${prefix}_failed.odb"
+    puts "eco: WARNING the router left $violations violations in $report"
   }
 }
 
