@@ -282,13 +282,16 @@ eco_run = $(call orfs,marina_csum,run,DESIGN_CONFIG=$(PROJECT_ROOT)/flow/marina_
 	RUN_SCRIPT=$(FLOW_SCRIPTS)/$(1).tcl RUN_LOG_NAME_STEM=$(2) $(3))
 
 # The steps of the timing ECO, each given PREFIX and [VARIABLE=VALUE ...]
-# SLVT swaps for setup, then the hold misses of both modes at both corners.
+# SLVT swaps for setup, then the hold misses of both modes at both corners,
+# in four runs side by side.
 define eco_measure
-$(call eco_run,eco_setup,$(1)_setup,ECO_PREFIX=$(1) $(2)) && \
-	$(call eco_run,eco_hold,$(1)_hold_fast_func,ECO_PREFIX=$(1) ECO_CORNER=fast ECO_MODE=func $(2)) && \
-	$(call eco_run,eco_hold,$(1)_hold_fast_shift,ECO_PREFIX=$(1) ECO_CORNER=fast ECO_MODE=shift $(2)) && \
-	$(call eco_run,eco_hold,$(1)_hold_slow_func,ECO_PREFIX=$(1) ECO_CORNER=slow ECO_MODE=func $(2)) && \
-	$(call eco_run,eco_hold,$(1)_hold_slow_shift,ECO_PREFIX=$(1) ECO_CORNER=slow ECO_MODE=shift $(2))
+$(call eco_run,eco_setup,$(1)_setup,ECO_PREFIX=$(1) $(2)) && { \
+	  pids=""; \
+	  for run in fast/func fast/shift slow/func slow/shift; do \
+	    $(call eco_run,eco_hold,$(1)_hold_$${run%/*}_$${run#*/},ECO_PREFIX=$(1) $(2) \
+	      ECO_CORNER=$${run%/*} ECO_MODE=$${run#*/}) & pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || exit 1; done; }
 endef
 
 # The new database timed in four runs side by side
@@ -347,7 +350,7 @@ top-eco: top-route engine-abstract
 	  $(call eco_reports,5_4_eco_routed,$(TOP_ROUTED_ECO)) && \
 	  $(call eco_measure,5_4_eco,$(TOP_ROUTED_ECO)) && \
 	  if [ -n "$$(cat $(TOP_RESULTS)/5_4_eco_hold_*_*.txt)" ] || \
-	     grep "pins over their slew limit" $(TOP_RESULTS)/5_4_eco_routed_report.txt | grep -qv ", 0 pins over" || \
+	     grep -Eq "[1-9][0-9]* pins over their slew limit" $(TOP_RESULTS)/5_4_eco_routed_report.txt || \
 	     grep -q "violation type" $(TOP_ROUTE_MARKERS); then \
 	    $(call eco_run,eco_repair,5_4_eco_repair,ECO_PREFIX=5_4_eco $(TOP_ROUTED_ECO)) && \
 	    $(call eco_run,eco_extract,5_4_eco_extract_final,ECO_DATABASE=5_route.odb ECO_SPEF=5_4_eco_final.spef); \
