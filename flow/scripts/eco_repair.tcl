@@ -187,7 +187,10 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+# A buffer that the repair puts over an engine has to travel up to half the
+# engine's height (about 210 rows) to reach a row. The default reach of 100
+# rows left one of them unplaced on run 18t's routed top (DPL-0036).
+detailed_placement -max_displacement {1000 300}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
