@@ -115,4 +115,13 @@ module csum_crossbar (
   a_one_beat: assert property (@(posedge clk) disable iff (!core_rst_n)
     (tx_targets & rx_targets) == 4'd0);
 
+  // Check that each engine's beat select follows its valid
+  // Both come from the same grant through registers with the same reset, so
+  // an engine never has a port selected while its valid is low, and the
+  // selects must be 0 when the reset ends.
+  for (genvar e = 0; e < 4; e++) begin : g_check_engine
+    a_select_valid: assert property (@(posedge clk) disable iff (!core_rst_n)
+      in_valid[e] == (tx_targets[e] | rx_targets[e]));
+  end
+
 endmodule

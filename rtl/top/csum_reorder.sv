@@ -125,6 +125,13 @@ module csum_reorder #(
 
       assign entry_index[k] = index_q;
       assign entry_data[k]  = {data_q[56:55], 7'd0, data_q[54:0]};
+
+      // Check that the entry loads only at a rising edge of clk
+      // The gated clock must be low in the low phase of clk. The ports cannot
+      // show an entry clocked on the other edge, because it takes the same
+      // word half a cycle early and is not read before its count rises.
+      a_entry_edge: assert property (@(posedge clk)
+        !entry_clk[k]);
     end
 
     always_ff @(posedge clk) begin
