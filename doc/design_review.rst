@@ -14,9 +14,9 @@ the engine (runs 13 and 15), and 29 of 30 and 19 of 20 at the top (at commit 620
 engine's modules left to their own level. The floorplan check (utilization, pin sides, macro orientation,
 channels and scan flops) passes on both placed levels.
 
-Run 16 routed the engine to zero violations and signed it off. Run 17t's top stopped detailed
-routing at 59 router markers, so the top's layout figures below come from a routed database with
-known markers. Where a target is
+Run 16 routed the engine to zero violations and signed it off. Run 18t routed the top to zero
+router markers, and its layout passes LVS; the top's layout figures below come from it. Where a
+target is
 still missed, the row says so, and the miss stands in the project's list of open sign-off items.
 
 .. list-table::
@@ -102,10 +102,10 @@ still missed, the row says so, and the miss stands in the project's list of open
      - serious
      - 240 ps to the engine pins, 300 ps inside the engine, 55 ps for derate and view error. The
        engine tree uses clock-wire RC for M5 and large buffers.
-     - ``check-clock-tree`` on run 17t's routed top and run 16's routed engine: 231.4 ps to the
-       engine pins (limit 240), 235.2 ps inside the engine (limit 300), 522.0 ps on ``clk`` (limit
-       595) and 592.3 ps on ``clk_lite`` (limit 710), all met; skew 134.9 ps on ``clk`` (limit
-       100, missed)
+     - ``check-clock-tree`` on run 18t's routed top and run 16's routed engine: 240.1 ps to
+       ``u_engine_1``'s pin (limit 240, missed by 0.1 ps), 235.1 ps inside the engine (limit 300),
+       478.6 ps on ``clk`` (limit 595) and 639.8 ps on ``clk_lite`` (limit 710); skew 84.5 ps on
+       ``clk`` (met) and 163.7 ps on ``clk_lite`` (limit 100, missed)
    * - DR-11
      - One source point per bump at about 1.4 W/mm2 over an engine gives 2.4% at the top against a
        1.8% share, and 2.6% flat against 2.4%.
@@ -114,7 +114,8 @@ still missed, the row says so, and the miss stands in the project's list of open
        2.0% top.
      - Sign-off IR with the virus activity and the stated macro powers. Run 16's engine drops
        0.28% (share 0.4%), and run 17t's top 1.95% on VDD and 2.13% on VSS (share 2.0%, missed
-       on VSS at ``u_engine_0``).
+       on VSS at ``u_engine_0``). Run 18t's top, with M7 pairs twice as dense, misses by far on
+       VSS (65.9%) at one row beside ``u_engine_3``'s pin halo whose rail crosses no strap.
    * - DR-12
      - A checksum whose folded sum is 0xFFFF is inserted as 0x0000, which a UDP receiver takes as
        no checksum.
@@ -150,9 +151,9 @@ still missed, the row says so, and the miss stands in the project's list of open
        with 72 gates.
      - minor
      - Clock gates sit at the taps and every gated net is listed. Skew is shared 40, 40 and 20 ps.
-     - ``check-clock-tree`` on run 17t: 134.9 ps of ``clk`` skew, set by the reorder banks'
-       clock pins (limit 100, missed), and 62.7 ps on ``clk_lite`` (met). The divider's toggle
-       register stays out of the ``clk`` group.
+     - ``check-clock-tree`` on run 18t: 84.5 ps of ``clk`` skew (met, 134.9 ps in run 17t)
+       after every root chain lost two cells, and 163.7 ps on ``clk_lite`` (limit 100, missed).
+       The divider's toggle register stays out of the ``clk`` group.
    * - DR-18
      - AXI4-Lite pins at the south centre faced the plain channel, 85 um from their registers.
      - minor
@@ -195,9 +196,9 @@ still missed, the row says so, and the miss stands in the project's list of open
      - serious
      - Mode shift holds only ``scan_mode`` by case analysis. ``scan_en`` is free, so shift and
        capture are both timed.
-     - Sign-off hold checks in mode shift at SS and FF. Run 17t's top, with the timing ECO on
-       its global routes, passes at FF in mode shift and misses by 9.0 ps at SS (4 port
-       registers); ``check-flat-timing`` reads -39.9 ps at SS in mode shift
+     - Sign-off hold checks in mode shift at SS and FF. Run 18t's top passes at SS in mode
+       shift and misses by 56.3 ps at FF at 12 AXI4-Lite address registers, which its
+       ``clk_lite`` tree clocks last; ``check-flat-timing`` reads -42.5 ps at FF in mode shift
    * - R2-6
      - A segment closes one PDU and opens a short one that ends in the same frame. It finishes two
        digests, and with two entries reserved the second digest word has no place.

@@ -6,13 +6,14 @@ the hardened engine partition ``csum_engine``, clocked at 941 ps. This guide is 
 place the block in a chip. It gives the views that you receive and how to read them, and what the
 chip must provide at the block's edge: clocks, resets, port timing, test access and power.
 
-The design is **not signed off**. The engine is signed off in run 16. The top was routed in run
-17t on the current RTL, but its detailed routing stopped with 59 router markers, and it fails
-sign-off on setup, hold at SS, slew, IR on ``VSS`` and clock skew. The views come from the routed
-databases that the flow leaves, run 16's engine and run 17t's top, where ``make handoff`` was run
-again; figures below that name run 13 or run 14 come from the earlier pair and were not measured
-again. Every open item is listed in the section Known misses and weaknesses. The views are fit for
-floorplanning, timing budgets and early integration, not for tape-out.
+The design is **not signed off**. The engine is signed off in run 16. The top was rebuilt and
+routed to zero router markers in run 18t, and its layout passes LVS, but it fails sign-off on
+setup, hold and output hold in the AXI4-Lite slave, on slew, and on IR on ``VSS``, where the
+grid leaves one row beside each engine's pins without a strap. The views come from the routed
+databases that the flow leaves, run 16's engine and run 18t's top, where ``make handoff`` was
+run again; figures below that name run 13, 14 or 17t come from earlier layouts and were not
+measured again. Every open item is listed in the section Known misses and weaknesses. The views
+are fit for floorplanning, timing budgets and early integration, not for tape-out.
 
 Views
 -----
@@ -181,9 +182,10 @@ each read flat at one corner. The SDC's reference register
 ``u_rx_ingress/g_entry[0].data_q[509]$_DFF_P_`` took its ``clk`` 489.5 to 566.6 ps after the pin at
 SS and 358.6 to 415.1 ps at FF (early and late, with the 5% derates), within 4 ps of the mean at
 both corners. The specification allows at most 595 ps of insertion through both levels on ``clk``
-and 100 ps of skew (Marina-CSUM specification, section Clock tree). Run 17t measured 522.0 ps and
-134.9 ps, the latest pins being the reorder banks' clock pins, and its mean register arrival at
-the top was 443.3 ps at SS and 302.7 ps at FF in sign-off (``check-clock-tree``, ``signoff``).
+and 100 ps of skew (Marina-CSUM specification, section Clock tree). Run 18t measured 478.6 ps and
+84.5 ps on ``clk`` (``check-clock-tree``); on ``clk_lite`` its insertion is 639.8 ps against 710,
+and its skew 163.7 ps against 100. Run 17t's mean register arrival at the top was 443.3 ps at SS
+and 302.7 ps at FF in sign-off; run 18t's was not read out.
 
 Drive ``clk`` no weaker than a ``BUFx4_ASAP7_75t_L``, which the SDC assumes at every input, clock
 included.
@@ -366,7 +368,7 @@ Known misses and weaknesses
 ---------------------------
 
 The design is not signed off. The engine's full sign-off passes (run 16g). The top's sign-off of
-run 17t ran without the DRC deck and fails. Each item below is in the project's list of open
+run 18t ran without the DRC deck and fails. Each item below is in the project's list of open
 sign-off items or in the open list of the Marina-CSUM README (section What is closed and what is
 open), with the run that measured it.
 
@@ -376,36 +378,36 @@ open), with the run that measured it.
    * - Area
      - Miss
      - Run
-   * - Routing
-     - Detailed routing of the top stalled at 59 router markers: 26 at ``u_engine_3``'s pin edge in the crossbar, 33 on the clock trunk's M5 wire
-     - 17t
    * - DRC
-     - The deck was not run on the top
-     - 17t
-   * - LVS
-     - 5 shorts at the top, where routing stalled
-     - 17t
+     - The deck had not finished on the top's layout when this guide was written
+     - 18t
    * - Setup, top
-     - -60.2 ps at SS from ``rx_axis_tvalid`` to the receive ingress's entry-gate enables (54 endpoints)
-     - 17t
+     - -29.4 ps at SS inside the AXI4-Lite slave, from the address registers into the counter view (26 endpoints)
+     - 18t
    * - Setup, flat
-     - -182.1 ps at SS from ``u_lite_regs``' seed data into each engine's ``seed_held_data``
-     - 17t
+     - -32.1 ps at SS
+     - 18t
    * - Hold, top
-     - -9.8 ps at SS in mode func and -9.0 ps in mode shift at the transmit ingress's port registers; FF passes
-     - 17t
+     - -56.3 ps at FF in mode shift from ``s_axil_araddr`` into the address registers (12 endpoints); mode func passes
+     - 18t
+   * - Output hold, top
+     - -29.7 ps at FF at ``s_axil_rdata[16]`` against ``s_axil_aclk`` (2 outputs)
+     - 18t
    * - Hold, flat
-     - -40.0 ps at SS in mode func, -39.9 ps in mode shift, -2.8 ps at FF
-     - 17t
+     - -29.7 ps at FF in mode func and -42.5 ps in mode shift; SS passes
+     - 18t
    * - Clock skew
-     - 134.9 ps on ``clk`` against 100, the reorder banks' ``rclk`` the latest pins; insertion (522.0 ps on ``clk``, 592.3 ps on ``clk_lite``) passes
-     - 17t
+     - 163.7 ps on ``clk_lite`` against 100, the read data registers at 476.1 ps and the address registers at 639.8 ps; ``clk`` passes (84.5 ps)
+     - 18t
+   * - Clock trunk
+     - 240.1 ps from the clock pin to ``u_engine_1``'s clock pin against 240
+     - 18t
    * - Slew
-     - 185 top pins over 0.32 ns at SS, the worst 0.58 ns
-     - 17t
+     - 51 top pins over 0.32 ns at SS, the worst 0.56 ns
+     - 18t
    * - IR drop
-     - Top 2.13% on ``VSS`` against 2.0%, flat 3.007% at 1.25 times the virus current against 3%
-     - 17t
+     - Top 65.9% on ``VSS`` at the first row beside ``u_engine_3``'s pin halo, whose ``VSS`` rail crosses no strap
+     - 18t
    * - Performance
      - Back-to-back 64-byte frames of one context retire about one every 12 cycles
      - RTL
@@ -418,7 +420,7 @@ open), with the run that measured it.
 
 The hand-off itself has the following weaknesses, found by ``make handoff`` and
 ``make handoff-check`` on run 13's engine and run 14's top. On run 16's engine and run 17t's top
-the LEF and SDC checks pass, and the Liberty view reads up to 203.6 ps more optimistic than flat
+the LEF and SDC checks passed, and the Liberty view read up to 203.6 ps more optimistic than flat
 timing in setup at SS (``u_engine_2/seed_data[47]``) and 136.8 ps at FF; the table below is run
 14's.
 

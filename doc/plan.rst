@@ -470,9 +470,9 @@ two via stacks under a large clock buffer. M5 and M6 cross the macros, whose sup
 M4.
 
 The top repeats the lower grid in its own regions and lays VSS and VDD pairs of M7 straps every
-8.064 um (126 M7 tracks) over everything, landing on the engines' M6 pins. The engine columns
-stand 33 M7 pitches (266.112 um) apart, which leaves an 11.448 um channel, so that one pair
-crosses the middle of every engine, where sign-off feeds the
+4.032 um (63 M7 tracks) over everything, landing on the engines' M6 pins. Signals use under 3%
+of M7. The engine columns stand 66 M7 pitches (266.112 um) apart, which leaves an 11.448 um
+channel, so that one pair crosses the middle of every engine, where sign-off feeds the
 engine's current into its pins. In run 14 the columns stood 266.292 um apart, and the worst drops
 at the top sat there, 1.0 to 1.3 um from the nearest strap of their rail. An M8 and M9 mesh of
 1.6 um straps (M8 every 5.2 um, M9 every 5.6 um) takes the bumps. Bumps stand on a 50 um pitch

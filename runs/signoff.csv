@@ -22,18 +22,20 @@ csum_engine,wire_length_um,507763
 marina_csum,bench_long_frame_latency_cycles,42
 marina_csum,bench_port_bytes_per_cycle,59.25
 marina_csum,bench_result_latency_cycles,24
-marina_csum,bench_virus_context_access_rate,0.262
-marina_csum,bench_virus_reorder_access_rate,0.402
-marina_csum,bench_virus_staging_access_rate,0.463
-marina_csum,cell_area_um2,7678.91
-marina_csum,core_area_um2,160530
-marina_csum,die_area_um2,162369
-marina_csum,excepted_endpoints,40
-marina_csum,exceptions,5
-marina_csum,hold_slack_ns,-0.082639
+marina_csum,bench_single_context_1500_bytes_per_cycle,26.32
+marina_csum,bench_single_context_64_bytes_per_cycle,5.33
+marina_csum,bench_virus_context_access_rate,0.5
+marina_csum,bench_virus_reorder_access_rate,1
+marina_csum,bench_virus_staging_access_rate,0.5
+marina_csum,cell_area_um2,7979.58
+marina_csum,core_area_um2,160560
+marina_csum,die_area_um2,162400
+marina_csum,excepted_endpoints,41
+marina_csum,exceptions,6
+marina_csum,hold_slack_ns,-0.056349
 marina_csum,period_ns,0.941
-marina_csum,power_mw,249.101
-marina_csum,setup_slack_ns,-0.296346
-marina_csum,synth_cells,26215
-marina_csum,timed_endpoints,48892
-marina_csum,wire_length_um,1.07135e+06
+marina_csum,power_mw,279.867
+marina_csum,setup_slack_ns,-0.029448
+marina_csum,synth_cells,26068
+marina_csum,timed_endpoints,48961
+marina_csum,wire_length_um,1.11671e+06

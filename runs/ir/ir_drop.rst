@@ -113,3 +113,24 @@ The top's VSS misses its 2.0% share at ``u_engine_0``, and the flat sum misses 3
 ``u_engine_0`` (3.007%) and ``u_engine_1`` (3.000%). ``csum_engine_ir.png`` and
 ``marina_csum_ir.png`` are the maps of these two runs, at 0 to 2.8 mV and 0 to 14 mV, VDD above
 VSS. Run 17t's top was finished from a routing with 59 router markers (run17t_top.rst).
+
+Routed top, run 18t
+-------------------
+
+Run 18t laid the M7 pairs every 4.032 um instead of 8.064 um, and kept the rows 4.32 um from each
+engine's pin edge with the engine's own halo (run18t_top.rst). Sign-off's IR check of its routed
+top (run 18b, 279.9 mW) and ``make check-ir-flat`` with run 16's engine read:
+
+========================================  ====================  ==========================
+Level                                     Worst VDD             Worst VSS
+========================================  ====================  ==========================
+Top, 279.9 mW                             11.5 mV (1.64%)       461 mV (65.9%)
+Top, at the engines' pins                 11.5 mV (1.64%)       13.5 mV (1.93%)
+Flat, 1.25 x                              2.360% (u_engine_1)   2.762% (u_engine_0)
+========================================  ====================  ==========================
+
+At the engines the denser M7 took the top's VSS drop from 14.9 to 13.5 mV, and the flat sum
+passes. The 461 mV sit at ``u_crossbar/_6166_`` (140.454, 117.18 um), on the first row beside
+``u_engine_3``'s pin halo: the engine's halo also ends the core grid's M5 straps, whose VSS
+pieces begin at y = 117.697 um, above that row's VSS rail at y = 117.18 um, so the rail reaches
+a strap only along M1 and M2. ``marina_csum_ir.png`` is now the map of run 18t, at 0 to 14 mV.

@@ -9,51 +9,55 @@ digests of NVMe/TCP and iSCSI PDUs that span segments. Results retire in arrival
 level, `marina_csum`, that places four copies of one hardened engine partition, `csum_engine`,
 with 24 SRAM macros in all.
 
-![marina_csum after routing, run 17t, cells coloured by unit](runs/marina_csum_routed.png)
+![marina_csum after routing, run 18t, cells coloured by unit](runs/marina_csum_routed.png)
 
 The design is **not signed off**: the engine is, the top is not. The engine (run 16) is routed to
 zero violations and its full sign-off run 16g reads **SIGNOFF PASS csum_engine** (29 checks
-passed, 5 not applicable). The top (run 17t) was routed on the current RTL with a timing ECO on its
-global routes, but its detailed routing stalled at 59 router markers, so it was finished by hand
-from the last saved iteration and signed off without the DRC deck. It misses setup by 60.2 ps,
-hold at SS by 9.8 ps, the slew limit on 185 pins, the top's IR share on VSS by 0.13 points and
-clock skew by 35 ps; its `rtl`, `equiv`, crossing, gate-level, clock, port skew and SDC checks
-pass. RTL freeze stands
-at commit 3d0cc92, with two later changes for reasons from reports (commits 7308618 and ceb062a).
+passed, 5 not applicable). The top (run 18t) was rebuilt from synthesis on the current RTL and
+routed to zero router markers, and its layout passes LVS, extraction, routing, gate-level
+simulation, the `rtl` and `equiv` proofs, crossings, bench, coverage and mutants. It misses
+setup by 29.4 ps and hold by 56.3 ps in mode shift and 29.7 ps at an output, all in the AXI4-Lite
+slave, whose clock tree came out with 163.7 ps of skew; the slew limit on 51 pins; and the IR
+limit on VSS, where the power grid leaves the first row beside each engine's pin halo without a
+strap (65.9%). The routed-top ECO closed most of the timing but broke the clock trunk, so sign-off
+judged the routed database from before it. The DRC deck has not finished on it. RTL freeze
+stands at commit 3d0cc92, with three later changes for reasons from reports (commits 7308618,
+ceb062a and 8d5b13c) and assertions for two mutant survivors.
 
 ## Targets and measured results
 
 The engine's figures come from run 16 (flow at commit 5eb9775, ECO at c3d7a71, sign-off runs 16f
 and 16g on the scripts of commit c3d7a71 and the configuration of commit 5dda8f9). The top's come
-from run 17t (flow at commit 1fd6aa0, finish by hand from the router's fifteenth iteration,
-sign-off without the DRC deck on the configuration of commit eba80ff). Timing is at
+from run 18t (RTL at commit 8d5b13c, flow to detailed routing at 361a152 with the grt and route
+stamps of 47ea7c9, finish by hand from the routing stage's database, sign-off run 18b without
+the DRC deck on the configuration of commit 47ea7c9). Timing is at
 the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 28 ps of setup uncertainty, from sign-off
 unless the row says otherwise. runs/runs.rst has every run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, engine | 941 ps in both modes, every corner | setup +7.2 ps at SS, hold +5.9 ps at FF, in both modes | run 16 |
-| Core clock, top | 941 ps in both modes, every corner | setup -60.2 ps at SS (54 endpoints, `rx_axis_tvalid` to the receive ingress's gate enables); hold -9.8 ps at SS in mode func and -9.0 ps in mode shift (port registers), FF passes | run 17t |
-| Flat timing through the hierarchy | 941 ps, both modes, SS and FF | setup -182.1 ps at SS (seed data into the engines), hold -40.0 ps at SS and -2.8 ps at FF | run 17t, `check-flat-timing` |
+| Core clock, top | 941 ps in both modes, every corner | setup -29.4 ps at SS (26 endpoints, in the AXI4-Lite slave); hold -56.3 ps at FF in mode shift (12 AXI4-Lite address inputs) and -29.7 ps at the output `s_axil_rdata[16]` at FF; register hold in mode func passes | run 18t |
+| Flat timing through the hierarchy | 941 ps, both modes, SS and FF | setup -32.1 ps at SS; hold +1.2 ps at SS, -29.7 ps at FF in mode func and -42.5 ps at FF in mode shift | run 18t, `check-flat-timing` |
 | Throughput, lesser port | at least 47.1 bytes/cycle | 59.25 bytes/cycle | bench `+test=workload` |
 | Throughput, one context | 32 bytes/cycle (one engine) | 5.33 bytes/cycle at 64 bytes, 26.32 at 1,500 bytes | bench `+test=workload` |
 | Result latency, 64-byte frame | at most 24 cycles | 24 cycles | bench `+test=latency` |
 | Engine cells | about 21,000 planned, 63,000 at sign-off (1.5 x 42,000) | 47,403 logic cells, 51,230 placed | run 16 |
-| Top cells, engines excluded | about 18,000 planned, 54,000 at sign-off (1.5 x 36,000) | 46,954 logic cells | run 17t, `check-final-cells` |
-| SLVT share | at most 28% of cells | 3.97% in the top, 2.87% of 251,874 cells with the engines | run 17t, `check-final-cells` |
-| Outline | at most 29,100 um2 engine, 165,000 um2 top | 28,466 um2 and 162,400 um2 (567.972 x 285.93 um) | runs 16 and 17t |
-| Engine clock tree | at most 300 ps from the engine's clock pin | 235.2 ps to the latest register; mean arrival 207.3 ps at SS; skew 68.4 ps; port register skew 43.5 ps against 47.05 | runs 16 and 17t |
-| Top trunk to each engine clock pin | at most 240 ps | 231.4 ps | run 17t, `check-clock-tree` |
-| Clock insertion through the hierarchy | 595 ps on `clk`, 710 ps on `clk_lite` | 522.0 ps on `clk`, 592.3 ps on `clk_lite` | run 17t, `check-clock-tree` |
-| Clock skew | at most 100 ps | 134.9 ps on `clk` (reorder banks' `rclk` latest), 62.7 ps on `clk_lite` | run 17t, `check-clock-tree` |
-| Clock slew at TT | at most 60 ps | engine 51.2 ps, top 31.5 ps | runs 16 and 17t |
-| Port register skew | within 47 ps of the mean | engine 43.5 ps, top 31.7 ps at SS (2,930 port registers) | runs 16 and 17t |
-| Slew at SS | 0.32 ns | engine passes; top 185 pins over, worst 0.58 ns | runs 16 and 17t |
+| Top cells, engines excluded | about 18,000 planned, 54,000 at sign-off (1.5 x 36,000) | 52,663 logic cells | run 18t, `check-final-cells` |
+| SLVT share | at most 28% of cells | 3.81% in the top, 2.86% of 257,583 cells with the engines | run 18t, `check-final-cells` |
+| Outline | at most 29,100 um2 engine, 165,000 um2 top | 28,466 um2 and 162,400 um2 (567.972 x 285.93 um) | runs 16 and 18t |
+| Engine clock tree | at most 300 ps from the engine's clock pin | 235.1 ps to the latest register; mean arrival 207.3 ps at SS; skew 68.4 ps; port register skew 43.5 ps against 47.05 | runs 16 and 18t |
+| Top trunk to each engine clock pin | at most 240 ps | 240.1 ps at `u_engine_1` | run 18t, `check-clock-tree` |
+| Clock insertion through the hierarchy | 595 ps on `clk`, 710 ps on `clk_lite` | 478.6 ps on `clk`, 639.8 ps on `clk_lite` | run 18t, `check-clock-tree` |
+| Clock skew | at most 100 ps | 84.5 ps on `clk`, 163.7 ps on `clk_lite` (read data registers at 476.1 ps, address registers at 639.8 ps) | run 18t, `check-clock-tree` |
+| Clock slew at TT | at most 60 ps | engine 51.2 ps, top 27.3 ps | runs 16 and 18t |
+| Port register skew | within 47 ps of the mean on `clk`, 94.1 ps on `clk_lite` | engine 43.5 ps; top 36.1 ps at SS on `clk` (2,930 port registers), 132.0 ps on `clk_lite` (12 AXI4-Lite address registers over) | runs 16 and 18t |
+| Slew at SS | 0.32 ns | engine passes; top 51 pins over, worst 0.56 ns (a wire buffer) | runs 16 and 18t |
 | Starting utilization, engine | 54%, cells and macros | 54.0% at the floorplan | run 16 |
-| Plain channels at the top | at most 12 um | 11.448 um between the engine columns | run 17t |
-| Static IR drop | at most 3% at 1.25 x virus current (0.4% engine, 2.0% top at the virus current) | engine 0.28% (50.2 mW); top 1.95% on VDD and 2.13% on VSS (279.7 mW); flat 3.007% at 1.25 x on VSS at `u_engine_0` | runs 16 and 17t, `check-ir-flat` |
-| Coverage | 90% of lines and branches at both levels | 100% and 100% at both levels | run 16 (engine), `.ci/run` at commit 4c4bbac |
-| Mutants | 26 of 30 and 14 of 20 at each level | engine 28/30 and 20/20; top 29/30 and 19/20 with the engine's modules left to their own level | run 16; top at commit 620d702 |
+| Plain channels at the top | at most 12 um | 11.448 um between the engine columns | run 18t |
+| Static IR drop | at most 3% at 1.25 x virus current (0.4% engine, 2.0% top at the virus current) | engine 0.28% (50.2 mW); top 1.64% on VDD and 65.9% on VSS at one row beside `u_engine_3`'s pin halo whose rail crosses no strap (279.9 mW), 1.93% on VSS at the engines' pins; flat 2.762% at 1.25 x on VSS at `u_engine_0` | runs 16 and 18t, `check-ir-flat` |
+| Coverage | 90% of lines and branches at both levels | 100% and 100% at both levels | run 16 (engine), sign-off run 18b (top) |
+| Mutants | 26 of 30 and 14 of 20 at each level | engine 28/30 and 20/20; top 29/30 and 19/20 with the engine's modules left to their own level | run 16; top in sign-off run 18b |
 | Power virus access rates | every staging, context and reorder macro every cycle | 0.500, 0.500 and 1.000 accesses per macro per cycle, the most that the function allows (runs/ir/ir_virus.rst) | bench `+test=virus` |
 
 ## What is closed and what is open
@@ -64,35 +68,41 @@ Closed:
 - The full RTL of every unit of the plan, with all 24 macros behind wrappers, and the
   self-checking testbench: 12 runs pass at both levels with 100% line and branch coverage.
 - Synthesis, floorplan, power grid, scan, placement, clock trees, routing and GDS of both levels
-  from committed scripts, with a timing ECO at the top on its global routes and a swap ECO on
-  the routed engine. The same timing ECO on the routed top is scripted (`make top-eco`) but has
-  not been run.
+  from committed scripts, with a timing ECO at the top on its global routes and on its routed
+  database, and a swap ECO on the routed engine.
 - The engine, signed off (run 16g, SIGNOFF PASS).
-- At the top, on run 17t: the `rtl` and `equiv` proofs, crossings, gate-level simulation, grid,
-  placement, macros, corners, parasitics, power, clocks (port register skew and clock slew), SDC,
-  constraints and exceptions pass in sign-off; clock insertion on both clocks, the
-  trunk to the engines and the engine tree pass `check-clock-tree`.
+- At the top, on run 18t: detailed routing to zero router markers; LVS, extraction, the routing
+  check, the `rtl` and `equiv` proofs, crossings, gate-level simulation, bench, coverage,
+  mutants, grid, placement, macros, corners, power, SDC, constraints and exceptions pass in
+  sign-off; `clk` insertion and skew, `clk_lite` insertion and the engine tree pass
+  `check-clock-tree`; flat IR passes `check-ir-flat` (2.762%).
 - CI (`make ci`, 12 steps): the model tests, the function checks of both levels, the own checks'
   bad inputs, the engine through placement with its placed and floorplan checks, and
-  `signoff run --early` at both levels. `.ci/run` passed in 1,638 s (27 minutes) on its landing
-  run at commit a784f30, over the 20-minute aim.
+  `signoff run --early` at both levels. `.ci/run` passed in 1,746 s (29 minutes) on its last
+  landing run, over the 20-minute aim.
 - The hand-off views (`make handoff`) and own checks for flat timing, insertion and skew, clock
   slew, SLVT share, flat IR, scan shift, four-state reset and the hand-off views, each seen to
   fail on its bad input in tests/cases.
 
-Open (each with its figure in signoff/pending, causes in runs/run17t_top.rst):
-- The top's detailed routing stalls near 60 markers, all in one spot of the crossbar at
-  `u_engine_3`'s pin edge (5 LVS shorts in run 17t) but 33 on the clock trunk's M5 wire, and
-  resuming from a saved iteration stops on DRT-1231 at the top.
-- Setup at the receive ingress's gate enables, whose clock pins sit 138 ps before the mean arrival
-  that the input budget counts from; the fix is in the RTL and not made yet.
-- Slew on 185 pins at SS, and behind it the flat setup miss into the engines' seed registers.
-- Hold at SS at the transmit ingress's port registers; the ECO measures hold at FF only.
-- Clock skew from the reorder banks' clock pins, IR on VSS at the top (2.13%), and the flat IR on
-  VSS (3.007% and 3.000% at `u_engine_0` and `u_engine_1`).
+Open (each with its figure in signoff/pending, causes in runs/run18t_top.rst):
+- The AXI4-Lite slave's clock tree: 163.7 ps of `clk_lite` skew, behind every timing miss of the
+  top (setup -29.4 ps, hold -56.3 ps in mode shift, output hold -29.7 ps at `s_axil_rdata`,
+  `clk_lite` port register skew 132.0 ps). The cause in the tree is not traced.
+- IR on VSS at the top (65.9%): the engines' own halo ends the core grid's M5 straps above the
+  first row beside each pin edge, so that row's VSS rail crosses no strap. The fix needs a new
+  floorplan.
+- The routed-top ECO (`make top-eco`) rips up and breaks the clock trunk (two nets open in run
+  18), so run 18t's sign-off used the routed database from before it; the trunk nets must be
+  held through its detailed routing.
+- Slew on 51 pins at SS; the trunk to `u_engine_1` at 240.1 ps against 240.
+- The top's DRC deck has not finished on run 18t; the engine's sign-off report (run 16g)
+  predates the ingress RTL change, which the `levels` check flags.
 - The engine's Liberty views ignore input slew in their setup and hold checks (`handoff-check`,
-  up to 229.6 ps optimistic on runs 13 and 14).
-- The top's mutant survivors that no port can show have no assertion yet.
+  up to 203.6 ps optimistic on run 17t's top).
+- Two top mutant survivors that no port can show: assertions that fail on each
+  (`a_entry_edge` in the reorder holding entries, `a_select_valid` in the crossbar) fire when
+  the mutant is copied into the RTL, but sign-off's mutant runs strip assertions, so both still
+  count as survivors (29 of 30 and 19 of 20, within the bars).
 - One context reaches 5.33 bytes per cycle at 64 bytes, since frames of one context wait for
   the previous frame's context write-back.
 - No release has been run.
@@ -114,7 +124,7 @@ Make `build/` a link to a cache folder before the first run, for example
 | `make model-test` | Reference model tests, and a check that the generated vectors in tests/cases are current. |
 | `make function-csum_engine`, `make function-marina_csum` | Lock, design, bench, coverage and mutants at one level. |
 | `make engine-place`, `make top-place` | Synthesis, floorplan, power grid and placement with timing repair. A stage reruns only when the content of its inputs changes. |
-| `make engine-cts`, `make engine-grt`, `make engine-route`, `make engine-finish` | Scan stitching and clock gate split, the clock tree with repair at the slow and fast corners, global routing with repair, detailed routing (`ENGINE_ROUTE_END_ITERATION` and `TOP_ROUTE_END_ITERATION`, default 64), and GDS. The same targets exist for the top (`top-`). |
+| `make engine-cts`, `make engine-grt`, `make engine-route`, `make engine-finish` | Scan stitching and clock gate split, the clock tree with repair at the slow and fast corners, global routing with repair, detailed routing (`ENGINE_ROUTE_END_ITERATION`, default 64, and `TOP_ROUTE_END_ITERATION`, default 16), and GDS. The same targets exist for the top (`top-`). |
 | `make engine-eco` | The engine's ECO on the routed database: the driver of each net whose loads are over their slew limit becomes the SLVT cell of the same size, which keeps the routing, and the stage fails if a miss remains or hold gets worse. |
 | `make top-grt`, `make top-eco` | The top's timing ECO, on its global routes and on its extracted routed database: SLVT swaps for setup, `repair_design`, and buffer chains in front of the hold endpoints of both modes, timed one corner a session; on the routed top, new cells are routed in detail. |
 | `make engine-views-grt` | The engine's LEF and Liberty views from its global routes, one corner a session. The top is synthesized, placed, given its tree and routed on these while the engine is routed in detail. |
