@@ -277,7 +277,12 @@ Causes found
   data misses output hold against the forwarded clock; late address registers miss input hold
   in mode shift and launch late into the counter view. The tree builder's estimate after the
   clock tree already put them 339 ps apart (318.2 and 657.4 ps), against 62.7 ps of routed skew
-  in run 17t. The cause in the tree was not traced.
+  in run 17t. A read of the final database shows where: the ``clk_lite`` root stands at
+  (194.2, 135.5 um) in the strip with most of the slave, while some of the address registers
+  (``ar_address_q``, ``aw_address_q``) sit at the southwest corner beside the ``s_axil`` pins
+  (from x = 2.1 um, y = 2.2 um), reached by one long branch to ``clkbuf_leaf_20`` at (5.9,
+  2.2 um). The tree builder did not balance that branch against the rest; why it did in run 17t
+  was not compared.
 - IR on VSS: the engines' own halo, which now keeps the rows 4.32 um from their pin edges, also
   ends the core grid's M5 straps there (VSS from y = 117.697 um beside ``u_engine_3``), and the
   first row's VSS rail at y = 117.18 um crosses no strap of its rail. Before, the straps reached

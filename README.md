@@ -87,7 +87,9 @@ Closed:
 Open (each with its figure in signoff/pending, causes in runs/run18t_top.rst):
 - The AXI4-Lite slave's clock tree: 163.7 ps of `clk_lite` skew, behind every timing miss of the
   top (setup -29.4 ps, hold -56.3 ps in mode shift, output hold -29.7 ps at `s_axil_rdata`,
-  `clk_lite` port register skew 132.0 ps). The cause in the tree is not traced.
+  `clk_lite` port register skew 132.0 ps). The address registers beside the `s_axil` pins at
+  the southwest corner hang on one long branch from the `clk_lite` root in the strip, which the
+  tree builder did not balance.
 - IR on VSS at the top (65.9%): the engines' own halo ends the core grid's M5 straps above the
   first row beside each pin edge, so that row's VSS rail crosses no strap. The fix needs a new
   floorplan.
