@@ -421,7 +421,9 @@ open), with the run that measured it.
 The hand-off itself has the following weaknesses, found by ``make handoff`` and
 ``make handoff-check`` on run 13's engine and run 14's top. On run 16's engine and run 17t's top
 the LEF and SDC checks passed, and the Liberty view read up to 203.6 ps more optimistic than flat
-timing in setup at SS (``u_engine_2/seed_data[47]``) and 136.8 ps at FF; the table below is run
+timing in setup at SS (``u_engine_2/seed_data[47]``) and 136.8 ps at FF. On run 18t's top they
+pass again, and the Liberty view reads up to 155.9 ps optimistic in setup at SS
+(``u_engine_2/seed_data[59]``), 95.8 ps at FF and 35.1 ps in hold at SS; the table below is run
 14's.
 
 * The engine's Liberty view is optimistic against flat timing. Its setup and hold checks are

@@ -100,7 +100,7 @@ Open (each with its figure in signoff/pending, causes in runs/run18t_top.rst):
 - The top's DRC deck has not finished on run 18t; the engine's sign-off report (run 16g)
   predates the ingress RTL change, which the `levels` check flags.
 - The engine's Liberty views ignore input slew in their setup and hold checks (`handoff-check`,
-  up to 203.6 ps optimistic on run 17t's top).
+  up to 155.9 ps optimistic in setup at SS on run 18t's top, 203.6 ps on run 17t's).
 - Two top mutant survivors that no port can show: assertions that fail on each
   (`a_entry_edge` in the reorder holding entries, `a_select_valid` in the crossbar) fire when
   the mutant is copied into the RTL, but sign-off's mutant runs strip assertions, so both still
