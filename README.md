@@ -68,8 +68,9 @@ Closed:
 - The full RTL of every unit of the plan, with all 24 macros behind wrappers, and the
   self-checking testbench: 12 runs pass at both levels with 100% line and branch coverage.
 - Synthesis, floorplan, power grid, scan, placement, clock trees, routing and GDS of both levels
-  from committed scripts, with a timing ECO at the top on its global routes and on its routed
-  database, and a swap ECO on the routed engine.
+  from committed scripts, with a timing ECO at the top on its global routes and a swap ECO on
+  the routed engine. The top's ECO on its routed database is scripted and ran once (run 18t),
+  where it broke the clock trunk (see Open).
 - The engine, signed off (run 16g, SIGNOFF PASS).
 - At the top, on run 18t: detailed routing to zero router markers; LVS, extraction, the routing
   check, the `rtl` and `equiv` proofs, crossings, gate-level simulation, bench, coverage,
@@ -91,8 +92,8 @@ Open (each with its figure in signoff/pending, causes in runs/run18t_top.rst):
   the southwest corner hang on one long branch from the `clk_lite` root in the strip, which the
   tree builder did not balance.
 - IR on VSS at the top (65.9%): the engines' own halo ends the core grid's M5 straps above the
-  first row beside each pin edge, so that row's VSS rail crosses no strap. The fix needs a new
-  floorplan.
+  first row beside `u_engine_3`'s pin edge, so that row's VSS rail crosses no strap (the other
+  engines' edges were not read). The fix needs a new floorplan.
 - The routed-top ECO (`make top-eco`) rips up and breaks the clock trunk (two nets open in run
   18), so run 18t's sign-off used the routed database from before it; the trunk nets must be
   held through its detailed routing.
