@@ -9,7 +9,7 @@ chip must provide at the block's edge: clocks, resets, port timing, test access 
 The design is **not signed off**. The engine is signed off in run 16. The top was rebuilt and
 routed to zero router markers in run 18t, and its layout passes LVS, but it fails sign-off on
 setup, hold and output hold in the AXI4-Lite slave, on slew, and on IR on ``VSS``, where the
-grid leaves the first row beside ``u_engine_3``'s pins without a strap on that rail. The views
+grid leaves the first row beside the south engines' pins without a strap on that rail. The views
 come from the routed databases that the flow leaves, run 16's engine and run 18t's top, where
 ``make handoff`` was run again; figures below that name run 13, 14 or 17t come from earlier layouts and were not
 measured again. Every open item is listed in the section Known misses and weaknesses. The views

@@ -285,7 +285,9 @@ Causes found
   was not compared.
 - IR on VSS: the engines' own halo, which now keeps the rows 4.32 um from their pin edges, also
   ends the core grid's M5 straps there (VSS from y = 117.697 um beside ``u_engine_3``), and the
-  first row's VSS rail at y = 117.18 um crosses no strap of its rail. Before, the straps reached
+  first row's VSS rail at y = 117.18 um crosses no strap of its rail over either south engine
+  (``u_engine_1``, ``u_engine_3``); the north engines' edge rail is VDD and crosses 47 and 48
+  straps. Before, the straps reached
   0.17 um into the 2.16 um halo. The fix is in the grid script (straps or vias over that row, or
   the halo given only to the row cutter) and needs a new floorplan.
 - The trunk to ``u_engine_1`` reads 240.1 ps against 240, 8.7 ps more than in run 17t.

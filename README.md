@@ -92,8 +92,9 @@ Open (each with its figure in signoff/pending, causes in runs/run18t_top.rst):
   the southwest corner hang on one long branch from the `clk_lite` root in the strip, which the
   tree builder did not balance.
 - IR on VSS at the top (65.9%): the engines' own halo ends the core grid's M5 straps above the
-  first row beside `u_engine_3`'s pin edge, so that row's VSS rail crosses no strap (the other
-  engines' edges were not read). The fix needs a new floorplan.
+  first row beside the south engines' pin edges (`u_engine_1`, `u_engine_3`), so that row's VSS
+  rail crosses no strap; the north engines' edge rail is VDD and crosses its straps. The fix
+  needs a new floorplan.
 - The routed-top ECO (`make top-eco`) rips up and breaks the clock trunk (two nets open in run
   18), so run 18t's sign-off used the routed database from before it; the trunk nets must be
   held through its detailed routing.
