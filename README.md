@@ -79,8 +79,8 @@ Closed:
   `check-clock-tree`; flat IR passes `check-ir-flat` (2.762%).
 - CI (`make ci`, 12 steps): the model tests, the function checks of both levels, the own checks'
   bad inputs, the engine through placement with its placed and floorplan checks, and
-  `signoff run --early` at both levels. `.ci/run` passed in 1,746 s (29 minutes) on its last
-  landing run, over the 20-minute aim.
+  `signoff run --early` at both levels. `.ci/run` passed in 1,890 s (32 minutes) on a clean
+  clone at commit 6883b0c on the build machine, beside other runs, over the 20-minute aim.
 - The hand-off views (`make handoff`) and own checks for flat timing, insertion and skew, clock
   slew, SLVT share, flat IR, scan shift, four-state reset and the hand-off views, each seen to
   fail on its bad input in tests/cases.
