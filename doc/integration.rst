@@ -379,7 +379,7 @@ open), with the run that measured it.
      - Miss
      - Run
    * - DRC
-     - The deck had not finished on the top's layout when this guide was written
+     - The deck had not finished on the top's layout when this guide was written; its first 137 of 331 windows hold over 300,000 via-width markers (``V7.M8.AUX.2`` and four like it)
      - 18t
    * - Setup, top
      - -29.4 ps at SS inside the AXI4-Lite slave, from the address registers into the counter view (26 endpoints)

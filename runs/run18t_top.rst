@@ -301,5 +301,13 @@ Causes found
   file that the engine's sign-off records among its inputs; ``record`` failed against run 14's
   figures in runs/signoff.csv, which now holds run 18b's.
 
-Not run: the DRC deck to its end (it was still running when this record was written), the
-routed-top ECO without damage to the trunk, and the engine's sign-off again.
+- The DRC deck (run 18drc, 4 threads) had read out 137 of its 331 windows after 70 minutes. They
+  hold 233,147 ``V7.M8.AUX.2``, 32,286 ``V5.M6.AUX.2``, 22,566 ``V4.M5.AUX.2``, 11,261
+  ``V2.M3.AUX.2`` and 8,892 ``V6.M7.AUX.2`` markers ("V7 must exactly be the same width as M8
+  along the direction perpendicular to the M8 length"), the first at a row of V7 cuts under an
+  M8 strap at (188.78, 123.22 um), then 8,136 ``LIG.S.4-5`` and 5,278 ``M4.S.5``. Run 14's deck
+  run reported none of the AUX.2 classes. Whether they come from the denser M7 grid, from the GDS
+  of the hand-run finish or from the deck itself was not read.
+
+Not run: the DRC deck to its end, the routed-top ECO without damage to the trunk, and the
+engine's sign-off again.

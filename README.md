@@ -99,8 +99,10 @@ Open (each with its figure in signoff/pending, causes in runs/run18t_top.rst):
   18), so run 18t's sign-off used the routed database from before it; the trunk nets must be
   held through its detailed routing.
 - Slew on 51 pins at SS; the trunk to `u_engine_1` at 240.1 ps against 240.
-- The top's DRC deck has not finished on run 18t; the engine's sign-off report (run 16g)
-  predates the ingress RTL change, which the `levels` check flags.
+- The top's DRC deck had not finished on run 18t at landing; its first 137 of 331 windows hold
+  over 300,000 via-width markers (`V7.M8.AUX.2` and four like it) that run 14's deck run did
+  not report, with their source not yet read. The engine's sign-off report (run 16g) predates
+  the ingress RTL change, which the `levels` check flags.
 - The engine's Liberty views ignore input slew in their setup and hold checks (`handoff-check`,
   up to 155.9 ps optimistic in setup at SS on run 18t's top, 203.6 ps on run 17t's).
 - Two top mutant survivors that no port can show: assertions that fail on each
