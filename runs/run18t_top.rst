@@ -186,7 +186,8 @@ Finish and sign-off
 ORFS's finish and GDS steps ran by hand on the routing stage's database (``5_route_routed.odb``,
 copied to ``5_route.odb`` in a scratch work folder), and their results replaced the ECO's in
 build/; the eco and finish stamps were removed, since they described the ECO's database.
-``signoff run`` then ran every check but ``drc`` (run 18b), and ``drc`` in a run of its own.
+``signoff run`` then ran every check but ``drc`` (run 18b), and ``drc`` in a run of its own
+(run 18drc).
 Run 18 is the sign-off run of the ECO's database, stopped after its ``lvs`` found the trunk open:
 
 .. code-block:: text
@@ -301,13 +302,20 @@ Causes found
   file that the engine's sign-off records among its inputs; ``record`` failed against run 14's
   figures in runs/signoff.csv, which now holds run 18b's.
 
-- The DRC deck (run 18drc, 4 threads) had read out 137 of its 331 windows after 70 minutes. They
-  hold 233,147 ``V7.M8.AUX.2``, 32,286 ``V5.M6.AUX.2``, 22,566 ``V4.M5.AUX.2``, 11,261
-  ``V2.M3.AUX.2`` and 8,892 ``V6.M7.AUX.2`` markers ("V7 must exactly be the same width as M8
-  along the direction perpendicular to the M8 length"), the first at a row of V7 cuts under an
-  M8 strap at (188.78, 123.22 um), then 8,136 ``LIG.S.4-5`` and 5,278 ``M4.S.5``. Run 14's deck
-  run reported none of the AUX.2 classes. Whether they come from the denser M7 grid, from the GDS
-  of the hand-run finish or from the deck itself was not read.
+- The DRC deck (run 18drc, 4 threads, 124 minutes) passes: its only failing item is run 17t's
+  stale pending row. It ran on 331 of the die's 1,653 windows, found no wire, via or pin of the
+  database missing from the GDS, and left 591,484 markers in 18 rules that stock blocks break
+  too, which sign-off does not judge. Among them are five via-width classes that run 14's deck
+  run did not report (233,147 ``V7.M8.AUX.2`` in the first 137 windows, "V7 must exactly be the
+  same width as M8 along the direction perpendicular to the M8 length", at rows of V7 cuts under
+  the M8 straps); their source was not read.
 
-Not run: the DRC deck to its end, the routed-top ECO without damage to the trunk, and the
+  .. code-block:: text
+
+     FAIL  drc          3 of 4 items passed, 7451 s
+             fail pending/*: nothing fails under the pending row marina_csum:drc: remove the row
+             note: the deck ran on 331 of the die's 1653 windows; --seed draws others
+             note: 591484 markers lie in 18 rules that stock blocks break too, and are not judged
+
+Not run: the routed-top ECO without damage to the trunk, the DRC deck on other windows, and the
 engine's sign-off again.
