@@ -217,6 +217,7 @@ TOP_FLOORPLAN_INPUTS = $(PROJECT_ROOT)/flow/marina_csum/config.mk \
 	$(FLOW_SCRIPTS)/outline_top.tcl \
 	$(FLOW_SCRIPTS)/floorplan_top.tcl \
 	$(FLOW_SCRIPTS)/crossbar_regions.tcl \
+	$(FLOW_SCRIPTS)/lite_region.tcl \
 	$(FLOW_SCRIPTS)/pdn_top.tcl
 TOP_PLACE_INPUTS = $(PROJECT_ROOT)/flow/marina_csum/config.mk \
 	$(FLOW_SCRIPTS)/crossbar_release.tcl \

@@ -93,6 +93,17 @@ foreach inst $macros {
   set bottom [expr { [$box yMin] - $halo_y }]
   set top [expr { [$box yMax] + $halo_y }]
 
+  # The top's engines keep TOP_ENGINE_PIN_HALO on their pin edge: their own
+  # halo, which cut the rows, is dropped before the power grid
+  if { [[$inst getMaster] getName] eq "csum_engine" && [info exists ::env(TOP_ENGINE_PIN_HALO)] } {
+    set pin_side [expr { round($::env(TOP_ENGINE_PIN_HALO) * $dbu) }]
+    if { [$inst getOrient] eq "MX" } {
+      set bottom [expr { [$box yMin] - $pin_side }]
+    } else {
+      set top [expr { [$box yMax] + $pin_side }]
+    }
+  }
+
   # Take the macro's own halo where it has one
   set halo [$inst getHalo]
   if { $halo ne "NULL" } {

@@ -274,6 +274,44 @@ foreach iterm $lite_loads {
   $iterm connect $lite_root
 }
 
+# Feed the forwarded clock from a run of its own
+# The port buffer of s_axil_aclk hung on clk_lite's tree as one more sink,
+# 300 um from the rest at the southwest corner: the tree reached it late, and
+# the AXI4-Lite port budgets, which count from that pin, left the read data
+# 29.7 ps short of output hold at FF (run 18t). The buffer now takes the
+# divided clock straight from the mux through trunk buffers, west along the
+# strip and south down the west column beside clk's, so that the pin sees the
+# edge about when clk_lite's registers do; the data's own long wires between
+# the pins and the strip add to both hold margins.
+set aclk_port [$block findBTerm s_axil_aclk]
+if { $aclk_port eq "NULL" || [$aclk_port getNet] eq "NULL" } {
+  error "clock trunk: no net on the port s_axil_aclk"
+}
+set aclk_buffer "NULL"
+foreach iterm [[$aclk_port getNet] getITerms] {
+  if { [$iterm isOutputSignal] } {
+    set aclk_buffer [$iterm getInst]
+  }
+}
+if { $aclk_buffer eq "NULL" || [$aclk_buffer findITerm A] eq "NULL"
+     || [[$aclk_buffer findITerm A] getNet] ne $lite_root } {
+  error "clock trunk: the port s_axil_aclk has no buffer on clk_lite's root net"
+}
+[$aclk_buffer findITerm A] disconnect
+lassign [$aclk_buffer getLocation] aclk_x aclk_y
+set lane_x [expr { $start_x + 4 * $dbu }]
+set net [add_buffer clock_trunk_lite_port $trunk_master \
+  $divider_x [expr { $divider_y + 3 * $row_height }] $lite_net]
+set net [add_run clock_trunk_lite_strip $trunk_master $net \
+  $divider_x [expr { $divider_y + 3 * $row_height }] $lane_x [expr { $divider_y + 3 * $row_height }] $step]
+set net [add_run clock_trunk_lite_column $trunk_master $net \
+  $lane_x [expr { $divider_y + 3 * $row_height }] $lane_x [expr { $aclk_y + 4 * $row_height }] $step]
+[$aclk_buffer findITerm A] connect $net
+$aclk_buffer setPlacementStatus FIRM
+lappend ::clock_trunk_cells $aclk_buffer
+puts [format "clock trunk: s_axil_aclk fed through %s at (%.1f, %.1f) um" \
+  [$aclk_buffer getName] [microns_of $aclk_x] [microns_of $aclk_y]]
+
 # Sort the registers and clock gates by their nearest root
 # The roots stand on the middle line of the strip, so the nearest one is the
 # nearest in x. Sorted by column and strip instead, the ingress handshake

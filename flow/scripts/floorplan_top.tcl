@@ -67,7 +67,9 @@ foreach inst [concat $engines $reorder] {
 # Run 17t's routing stalled in u_engine_3's 2.16 um halo, where 63 pins at a
 # 0.288 um pitch met repair-buffer chains running along it on M2 and M4 (the
 # global routes asked for 117% of M2's tracks there). The row cutter takes an
-# instance's own halo, given in die coordinates, over the flow's.
+# instance's own halo, given in die coordinates, over the flow's. The power
+# grid script drops these halos once the rows are cut, since pdngen would end
+# the core straps at them too.
 set side [expr { round($::env(MACRO_ROWS_HALO_X) * $dbu) }]
 set pin_side [expr { round($::env(TOP_ENGINE_PIN_HALO) * $dbu) }]
 foreach inst $engines {
@@ -173,3 +175,6 @@ puts "floorplan: 4 engines, 4 reorder banks, [llength [$block getBTerms]] pins"
 
 # Hold the crossbar's outputs in front of each engine
 source $::env(PROJECT_ROOT)/flow/scripts/crossbar_regions.tcl
+
+# Hold clk_lite's registers in the strip
+source $::env(PROJECT_ROOT)/flow/scripts/lite_region.tcl

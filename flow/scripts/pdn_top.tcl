@@ -6,6 +6,23 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# Drop the engines' own halos before the grid is built
+# The floorplan gives each engine a 4.32 um halo on its pin edge, which the
+# row cutter has used by now. pdngen also ends the core straps at an
+# instance halo: in run 18t the M5 straps stopped 0.5 um short of the first
+# row beside the south engines, whose VSS rail then reached no strap over
+# either engine and dropped 65.9%. Without the halo the straps run to the
+# engines' edges, as they did beside the flow's 2.16 um halo in run 17t.
+# check_floorplan.tcl keeps the pin-side keep-out from TOP_ENGINE_PIN_HALO.
+set dropped 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] getName] eq "csum_engine" && [$inst getHalo] ne "NULL" } {
+    odb::dbBox_destroy [$inst getHalo]
+    incr dropped
+  }
+}
+puts "pdn: $dropped engine halos dropped"
+
 # Build the core grid
 # The lower grid is cut around the engines, which carry their own up to M6.
 # M7 runs over everything and lands on the engines' M6 pins, every 4.032 um
