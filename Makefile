@@ -218,6 +218,7 @@ TOP_FLOORPLAN_INPUTS = $(PROJECT_ROOT)/flow/marina_csum/config.mk \
 	$(FLOW_SCRIPTS)/floorplan_top.tcl \
 	$(FLOW_SCRIPTS)/crossbar_regions.tcl \
 	$(FLOW_SCRIPTS)/lite_region.tcl \
+	$(FLOW_SCRIPTS)/tie_buffers.tcl \
 	$(FLOW_SCRIPTS)/pdn_top.tcl
 TOP_PLACE_INPUTS = $(PROJECT_ROOT)/flow/marina_csum/config.mk \
 	$(FLOW_SCRIPTS)/crossbar_release.tcl \
@@ -310,11 +311,14 @@ endef
 # Repair timing on the global routes before detailed routing
 # The stock repair after global routing legalised the whole top after each
 # buffer and ran for hours (trial 15t). The ECO does the same work in minutes
-# with a hold margin of 8 ps and a slew margin of 20% for the error of the
-# estimate.
+# with a hold margin of 8 ps and a slew margin of 40% for the error of the
+# estimate: on run 18t's top the pins that the routed top put over the limit
+# read 1.35 to 1.55 times slower than on its global routes (crossbar drivers
+# into the engines at 0.25 to 0.27 ns, the AXI4-Lite read data port buffers
+# at 0.20 to 0.26 ns), past the 20% then used.
 TOP_GRT_ECO = ENGINE_ABSTRACT=$(ENGINE_EARLY_DIR) ECO_PARASITICS=global_routing \
 	ECO_DATABASE=5_1_grt_global.odb ECO_SWAPS= ECO_OUTPUT=5_1_grt.odb ECO_HOLD_MARGIN=8 \
-	ECO_SLEW_MARGIN=20
+	ECO_SLEW_MARGIN=40
 top-grt: top-cts
 	$(call stage,marina_csum,grt,$(TOP_GRT_INPUTS),cts,$(call results,marina_csum)/5_1_grt.odb,\
 	  $(call orfs_top_late,do-5_1_grt) && \

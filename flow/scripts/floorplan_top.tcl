@@ -178,3 +178,6 @@ source $::env(PROJECT_ROOT)/flow/scripts/crossbar_regions.tcl
 
 # Hold clk_lite's registers in the strip
 source $::env(PROJECT_ROOT)/flow/scripts/lite_region.tcl
+
+# Remove the buffers of constants before the flow's tie repair
+source $::env(PROJECT_ROOT)/flow/scripts/tie_buffers.tcl
