@@ -22,3 +22,10 @@ foreach region [$block getRegions] {
 puts "crossbar regions: $released released"
 
 source $::env(PROJECT_ROOT)/flow/scripts/ingress_handshake.tcl
+
+# Let legalization reach past an engine's half height
+# Global placement of the rebuilt top left two crossbar registers over
+# u_engine_2, 17 um below the die's north edge, where the nearest free site
+# lay beyond the default reach of 100 rows and 500 sites (DPL-0036). The
+# ECO's legalization takes the same reach.
+set ::env(DETAIL_PLACEMENT_ARGS) "-max_displacement {1000 300}"
