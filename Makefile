@@ -217,7 +217,6 @@ TOP_FLOORPLAN_INPUTS = $(PROJECT_ROOT)/flow/marina_csum/config.mk \
 	$(FLOW_SCRIPTS)/outline_top.tcl \
 	$(FLOW_SCRIPTS)/floorplan_top.tcl \
 	$(FLOW_SCRIPTS)/crossbar_regions.tcl \
-	$(FLOW_SCRIPTS)/lite_region.tcl \
 	$(FLOW_SCRIPTS)/tie_buffers.tcl \
 	$(FLOW_SCRIPTS)/pdn_top.tcl
 TOP_PLACE_INPUTS = $(PROJECT_ROOT)/flow/marina_csum/config.mk \

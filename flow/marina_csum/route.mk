@@ -47,6 +47,11 @@ export CLOCK_ROOT_DELAY = divider 4 \
                          strip_east_gates 2 strip_east_registers 4 \
                          east_gates 0 east_registers 0
 export MIN_CLK_ROUTING_LAYER = M6
+# clk_lite's registers more than this far (um, Manhattan) from their median
+# are moved onto the nearest of the rest before the tree (clock_trunk.tcl);
+# in run 18t the slave's registers spanned 120 um in the strip and 12 stood
+# 300 um away at the southwest corner
+export CLOCK_LITE_GATHER = 150
 
 # Clock tree: SLVT BUFx12 on M5 wires, repaired after the tree in POST_CTS_TCL
 export CTS_BUF_LIST    = BUFx12_ASAP7_75t_SL

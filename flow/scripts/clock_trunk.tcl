@@ -253,6 +253,59 @@ foreach iterm $divider {
   $iterm connect $net
 }
 
+# Gather clk_lite's registers
+# The placer put 12 of the AXI4-Lite slave's address registers at the
+# southwest corner beside their pins, 300 um from the rest of clk_lite's 244
+# registers, and the tree builder reached them through one long branch (run
+# 18t): they were clocked at up to 639.8 ps against 476.1 ps for the read
+# data registers, 163.7 ps of skew against 100. A region that held clk_lite's
+# registers in the strip during global placement fenced the whole strip off
+# for every other cell. Instead, each register more than
+# CLOCK_LITE_GATHER um from the median of clk_lite's registers is moved onto
+# the nearest one that is not, and the legalization below finds it a site
+# there. Its data then crosses the die between the pins and the strip, where
+# the AXI4-Lite port budgets leave over 1,100 ps of the 1,882 ps period, and
+# the repair below buffers the new long nets.
+set lite_registers {}
+foreach iterm [[[$clock_mux findITerm Y] getNet] getITerms] {
+  if { [$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock] } {
+    lappend lite_registers [$iterm getInst]
+  }
+}
+set lite_xs [lsort -integer [lmap inst $lite_registers { lindex [$inst getLocation] 0 }]]
+set lite_ys [lsort -integer [lmap inst $lite_registers { lindex [$inst getLocation] 1 }]]
+set median_x [lindex $lite_xs [expr { [llength $lite_xs] / 2 }]]
+set median_y [lindex $lite_ys [expr { [llength $lite_ys] / 2 }]]
+set reach [expr { $::env(CLOCK_LITE_GATHER) * $dbu }]
+set near {}
+set far {}
+foreach inst $lite_registers {
+  lassign [$inst getLocation] x y
+  if { abs($x - $median_x) + abs($y - $median_y) > $reach } {
+    lappend far $inst
+  } else {
+    lappend near $inst
+  }
+}
+if { [llength $near] < [llength $far] } {
+  error "clock trunk: [llength $far] of [llength $lite_registers] clk_lite registers lie far from their median"
+}
+foreach inst $far {
+  lassign [$inst getLocation] x y
+  set best ""
+  foreach other $near {
+    lassign [$other getLocation] ox oy
+    set distance [expr { abs($x - $ox) + abs($y - $oy) }]
+    if { $best eq "" || $distance < $nearest } {
+      set best $other
+      set nearest $distance
+    }
+  }
+  $inst setLocation {*}[$best getLocation]
+}
+puts [format "clock trunk: %d of %d clk_lite registers gathered from over %.0f um of their median at (%.1f, %.1f) um" \
+  [llength $far] [llength $lite_registers] $::env(CLOCK_LITE_GATHER) [microns_of $median_x] [microns_of $median_y]]
+
 # Drive the divided clock from a root beside the mux
 # The mux cell drove its tree's first buffer 66 um away at 125 ps of slew.
 set lite_net [[$clock_mux findITerm Y] getNet]

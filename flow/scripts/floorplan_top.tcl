@@ -176,8 +176,5 @@ puts "floorplan: 4 engines, 4 reorder banks, [llength [$block getBTerms]] pins"
 # Hold the crossbar's outputs in front of each engine
 source $::env(PROJECT_ROOT)/flow/scripts/crossbar_regions.tcl
 
-# Hold clk_lite's registers in the strip
-source $::env(PROJECT_ROOT)/flow/scripts/lite_region.tcl
-
 # Remove the buffers of constants before the flow's tie repair
 source $::env(PROJECT_ROOT)/flow/scripts/tie_buffers.tcl
