@@ -351,7 +351,14 @@ if { $aclk_buffer eq "NULL" || [$aclk_buffer findITerm A] eq "NULL"
   error "clock trunk: the port s_axil_aclk has no buffer on clk_lite's root net"
 }
 [$aclk_buffer findITerm A] disconnect
-lassign [$aclk_buffer getLocation] aclk_x aclk_y
+
+# Put the port buffer beside its pin
+# The placer left it in the strip, 170 um from the pin, on a net that the
+# repair treats as a clock and leaves alone.
+set aclk_box [$aclk_port getBBox]
+set aclk_x [expr { max([[$block getCoreArea] xMin], [$aclk_box xMin]) }]
+set aclk_y [expr { max([[$block getCoreArea] yMin], [$aclk_box yMin]) }]
+$aclk_buffer setLocation $aclk_x $aclk_y
 set lane_x [expr { $start_x + 4 * $dbu }]
 set net [add_buffer clock_trunk_lite_port $trunk_master \
   $divider_x [expr { $divider_y + 3 * $row_height }] $lite_net]
@@ -360,7 +367,7 @@ set net [add_run clock_trunk_lite_strip $trunk_master $net \
 set net [add_run clock_trunk_lite_column $trunk_master $net \
   $lane_x [expr { $divider_y + 3 * $row_height }] $lane_x [expr { $aclk_y + 4 * $row_height }] $step]
 [$aclk_buffer findITerm A] connect $net
-$aclk_buffer setPlacementStatus FIRM
+$aclk_buffer setPlacementStatus PLACED
 lappend ::clock_trunk_cells $aclk_buffer
 puts [format "clock trunk: s_axil_aclk fed through %s at (%.1f, %.1f) um" \
   [$aclk_buffer getName] [microns_of $aclk_x] [microns_of $aclk_y]]
