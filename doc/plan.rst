@@ -457,9 +457,17 @@ and has no clock gate. Each of its fields is read only while ``beat_valid`` is s
 arrived after their clock: 70.6 ps short at SS in run 15, and 72.0 ps short with buffered enable
 trees in trial 15.
 
-The ``clk_lite`` registers do not all sit at the south end of the west column. Placement spreads
-them along the south half of the strip up to about 210 um from the west edge, and their tree
-spans that length.
+The ``clk_lite`` registers do not sit at the south end of the west column. Placement puts the
+AXI4-Lite slave in the strip, where its seeds, counters and context commands meet the engines and
+the dispatch, and leaves a few of its address registers beside their pins at the southwest corner.
+Before the tree, every ``clk_lite`` register more than 150 um from the median of all of them is
+moved onto the nearest of the rest, so that one tree over about 210 um of the strip serves them
+all (in run 18t a single long branch to 12 such registers set 163.7 ps of skew). The forwarded
+clock ``s_axil_aclk`` does not hang from that tree: its port buffer stands beside the pin and
+takes the divided clock straight from the mux through trunk buffers along the strip and down the
+west column, so that the pin sees the edge at about the time that the registers do. The AXI4-Lite
+data then runs 160 to 380 um between the pins and the registers, inside port budgets that leave
+over 1,100 ps of the 1,882 ps period.
 
 Power grid and IR drop
 ----------------------
@@ -469,9 +477,11 @@ at 5.4 um. At a 5.4 um M5 pitch the worst drop was 0.47% (run 15), on an M1 rail
 two via stacks under a large clock buffer. M5 and M6 cross the macros, whose supply pins are on
 M4.
 
-The top repeats the lower grid in its own regions and lays VSS and VDD pairs of M7 straps every
-4.032 um (63 M7 tracks) over everything, landing on the engines' M6 pins. Signals use under 3%
-of M7. The engine columns stand 66 M7 pitches (266.112 um) apart, which leaves an 11.448 um
+The top repeats the lower grid in its own regions, with M5 straps that run up to each engine's
+edge across the 4.32 um kept free of rows in front of its pins (in run 18t they stopped short of
+the first row's rail there, which then reached no strap), and lays VSS and VDD pairs of M7 straps
+every 4.032 um (63 M7 tracks) over everything, landing on the engines' M6 pins. Signals use under
+3% of M7. The engine columns stand 66 M7 pitches (266.112 um) apart, which leaves an 11.448 um
 channel, so that one pair crosses the middle of every engine, where sign-off feeds the
 engine's current into its pins. In run 14 the columns stood 266.292 um apart, and the worst drops
 at the top sat there, 1.0 to 1.3 um from the nearest strap of their rail. An M8 and M9 mesh of
