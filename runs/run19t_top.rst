@@ -1,0 +1,87 @@
+Run 19t: the top rebuilt for run 18t's misses
+=============================================
+
+Run 19t rebuilds the top from its floorplan on the engine of run 16, with four flow changes, each
+aimed at a miss of run 18t (runs/run18t_top.rst). The RTL is that of run 18t; synthesis ran
+again because two assertions (5267175) changed RTL files. Floorplan to global routing ran at
+commit a7fc0bd (flow changes f4dbf47, fd5bac7, fdbded5, d5cdebd and a7fc0bd) with 8 threads,
+detailed routing with 14.
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Miss in run 18t
+     - Cause
+     - Change
+   * - IR on ``VSS`` 65.9% at ``u_crossbar/_6166_``, in the first row beside ``u_engine_1``'s
+       and ``u_engine_3``'s pin halos
+     - pdngen ends the core grid's straps at an instance halo: the 4.32 um halo that cut the rows
+       before the engines' pins also stopped the M5 straps 0.5 um short of that row's ``VSS``
+       rail, which then reached no strap over either south engine
+     - ``pdn_top.tcl`` drops the engines' halos once the rows are cut; the floorplan check keeps
+       the 4.32 um keep-out from ``TOP_ENGINE_PIN_HALO``
+   * - ``clk_lite`` skew 163.7 ps; setup -29.4 ps, hold -56.3 ps in mode shift at the
+       AXI4-Lite address inputs, output hold -29.7 ps at ``s_axil_rdata[16]``, port register
+       skew 132.0 ps
+     - 12 address registers and the ``s_axil_aclk`` port buffer sat at the southwest corner
+       beside their pins, 300 um from the rest of ``clk_lite``'s registers, on one long branch
+       of its tree; the pin and the corner registers were clocked late
+     - Before the tree, each ``clk_lite`` register more than 150 um from their median is moved
+       onto the nearest of the rest (``CLOCK_LITE_GATHER``); the ``s_axil_aclk`` port buffer is
+       put beside its pin and fed from the clock mux through its own trunk run
+   * - Slew: 0.45 ns at ``u_lite_regs/_3690_`` and three more like it
+     - Synthesis left a BUFx2 between a tie cell and each constant output of the AXI4-Lite slave
+       (``seed_data[63:60]`` to all four engines, ``s_axil_rresp[0]``), and the repair leaves
+       constant nets alone
+     - ``tie_buffers.tcl`` removes the 12 buffers whose input is a tie cell, before the flow's tie
+       repair gives each load its own tie cell
+   * - Slew: 51 pins at SS on the routed top, 7 on the global routes
+     - The routed pins read 1.35 to 1.55 times slower than their global-route estimate (crossbar
+       drivers into the engines, the AXI4-Lite read data port buffers)
+     - The ECO on the global routes aims 40% under the limit instead of 20%
+
+A trial placement held every ``clk_lite`` register in a region over the strip instead. The
+region fenced the strip off for every other cell: the dispatch went into the channel between
+the engine columns, and the worst setup slack at placement fell from -227 ps to -918 ps (from
+``u_tx_ingress/count_q[0]`` through 372 ps wire slews to ``u_rx_ingress/count_q[1]``). It also
+left two crossbar registers over ``u_engine_2`` beyond the legalizer's default reach, which is
+now 300 rows (fdbded5). The region was dropped for the gathering above.
+
+Placement, clock tree and global routes
+---------------------------------------
+
+.. code-block:: text
+
+   3_4  repair_design: 2433 slew violations, 13125 buffers inserted in 2403 nets
+   3_6  repair_timing: worst -225.2 ps (49 endpoints) -> +3.8 ps
+   3_7  clock trunk: 13 of 245 clk_lite registers gathered from over 150 um of their median at (162.1, 136.1) um
+   3_7  clock trunk: s_axil_aclk fed through output10101 at (2.1, 1.1) um
+
+The flow's estimate after the tree (placement parasitics, SS, ``set_wire_rc -clock -layer M5``)
+clocks ``clk_lite``'s registers at 509.3 to 589.8 ps (80.5 ps apart; run 18t's estimate: 318.2
+to 657.4 ps), and the ``s_axil_aclk`` pin at 346.7 ps after the mux's clock edge, 51 ps after the
+earliest read data register. The AXI4-Lite input hold path from ``s_axil_araddr[11]`` has
+145.9 ps of slack at SS, and output hold at ``s_axil_rdata[26]`` 254.0 ps.
+
+The ECO on the global routes:
+
+.. code-block:: text
+
+   eco: setup at SS in mode func before, worst -81.1 ps, 16 endpoints failing
+   eco: setup at SS in mode func after 121 swaps, worst 10.4 ps, 0 endpoints failing
+   eco: hold at fast in mode func, worst -42.6 ps, 1425 endpoints failing
+   eco: hold at slow in mode shift, worst -52.2 ps, 1504 endpoints failing
+   eco: 1680 hold endpoints under 8 ps, 5954 BUFx2_ASAP7_75t_R cells in front of 1679 of them, 0 left short
+   eco: repair_design, 11 pins over their slew limit before, 1 after, 3.7 min
+   eco: 5_1_grt.odb setup at slow in mode func, worst 9.4 ps, 0 endpoints failing, 1 pins over their slew limit
+   eco: 5_1_grt.odb hold at fast in mode func, worst 7.8 ps, 0 endpoints failing
+   eco: 5_1_grt.odb hold at slow in mode shift, worst 7.6 ps, 0 endpoints failing
+
+The global routes have no overflow (M2 37.6%, M4 36.0%, M5 9.6% of their tracks; 1,209,296 um).
+The engines' halos no longer end the M5 straps: 47 ``VSS`` straps cross the first row's rail
+beside the west engines and 48 beside the east engines, where run 18t had none (read from the
+global-route database). The ECO put 5,954 hold buffers in front of 1,679 endpoints, against
+4,187 in run 18t, again nearly all at the ingress entry registers.
