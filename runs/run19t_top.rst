@@ -85,3 +85,67 @@ The engines' halos no longer end the M5 straps: 47 ``VSS`` straps cross the firs
 beside the west engines and 48 beside the east engines, where run 18t had none (read from the
 global-route database). The ECO put 5,954 hold buffers in front of 1,679 endpoints, against
 4,187 in run 18t, again nearly all at the ingress entry registers.
+
+Detailed routing
+----------------
+
+The router reached zero violations in its sixth iteration, in 80.5 minutes on 14 threads at a
+peak of 22.5 GB (run 18t: 71 minutes, 22.2 GB).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - Markers, run 19t
+     - 28,305
+     - 6,394
+     - 4,500
+     - 184
+     - 12
+     - 0
+   * - Markers, run 18t
+     - 28,326
+     - 6,828
+     - 4,635
+     - 326
+     - 12
+     - 0
+
+ECO on the routed top
+---------------------
+
+``make top-eco`` ran end to end on 8 threads. Timed one corner a session on the extracted routes
+and the engine's final views, before the ECO and after it:
+
+.. code-block:: text
+
+   eco: 5_route_routed.odb setup at slow in mode func, worst -10.8 ps, 9 endpoints failing, 3 pins over their slew limit
+   eco: 5_route_routed.odb hold at fast in mode func, worst -5.8 ps, 2 endpoints failing
+   eco: 5_route_routed.odb hold at fast in mode shift, worst -6.8 ps, 2 endpoints failing
+   eco: setup at SS in mode func after 65 swaps, worst 13.9 ps, 0 endpoints failing
+   eco: 8 hold endpoints under 2 ps, 8 BUFx2_ASAP7_75t_R cells in front of 8 of them, 0 left short
+   eco: repair_design, 3 pins over their slew limit before, 2 after, 0.8 min
+   eco: 25 cells added, 26 changed or added in all, 0.9 min
+   eco: 48 nets routed globally, 1.0 min
+   eco: detailed routing left 0 violations, 86.6 min
+   eco: 5_route.odb setup at slow in mode func, worst 19.9 ps, 0 endpoints failing, 2 pins over their slew limit
+   eco: 5_route.odb hold at fast in mode func, worst 5.6 ps, 0 endpoints failing
+   eco: 5_route.odb hold at fast in mode shift, worst 5.6 ps, 0 endpoints failing
+   eco: 5_route.odb hold at slow in mode func, worst 12.6 ps, 0 endpoints failing
+
+The hold misses were two transmit ingress entry registers (``data_q[347]``) behind the pin
+``tx_axis_tdata[347]``; none was in the AXI4-Lite slave. The ECO's router went from 868 markers
+to 0 in 14 iterations; its first two iterations cover the whole die and took 56 of its 86.6
+minutes. Its slew repair left 2 of the 3 pins over the limit.
+
+The ECO's detailed routing changed the wires of 10 of the 52 clock trunk nets (read by comparing
+each trunk net's wire in the two databases with ``flow/scripts/trunk_compare.py``, which on run
+18t's pair lists the six nets that its ECO changed, ``clock_trunk_column_1_out`` among them). None lost a run as in run 18t, where ``clock_trunk_column_1_out`` fell from 141.1 um
+of wire to 3.5 um: the largest change here is ``clock_trunk_port_out``, from 167.7 to 156.6 um.
+Sign-off's ``lvs`` and ``parasitics`` below judge whether they connect.
