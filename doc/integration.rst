@@ -6,14 +6,16 @@ the hardened engine partition ``csum_engine``, clocked at 941 ps. This guide is 
 place the block in a chip. It gives the views that you receive and how to read them, and what the
 chip must provide at the block's edge: clocks, resets, port timing, test access and power.
 
-The design is **not signed off**. The engine is signed off in run 16. The top was rebuilt and
-routed to zero router markers in run 18t, and its layout passes LVS, but it fails sign-off on
-setup, hold and output hold in the AXI4-Lite slave, on slew, and on IR on ``VSS``, where the
-grid leaves the first row beside the south engines' pins without a strap on that rail. The views
-come from the routed databases that the flow leaves, run 16's engine and run 18t's top, where
-``make handoff`` was run again; figures below that name run 13, 14 or 17t come from earlier layouts and were not
-measured again. Every open item is listed in the section Known misses and weaknesses. The views
-are fit for floorplanning, timing budgets and early integration, not for tape-out.
+The design is **not signed off**. The engine is signed off in run 16 (sign-off runs 16g and
+19e). The top was rebuilt and routed to zero router markers in run 19t, and its sign-off run 19c
+passes every check but hold at FF, by 6.8 ps at two transmit ingress entry registers, and slew on
+three pins, and its DRC deck finds 10 width markers on the clock trunk's double-width M6 and M7
+wires. The views come from the routed databases that the flow leaves, run 16's engine
+and run 19t's top (the routing stage's database with the routed ECO's setup swaps), where
+``make handoff`` was run again; figures below that name run 13, 14, 17t or 18t come from earlier
+layouts and were not measured again. Every open item is listed in the section Known misses and
+weaknesses. The views are fit for floorplanning, timing budgets and early integration, not for
+tape-out.
 
 Views
 -----
@@ -182,10 +184,10 @@ each read flat at one corner. The SDC's reference register
 ``u_rx_ingress/g_entry[0].data_q[509]$_DFF_P_`` took its ``clk`` 489.5 to 566.6 ps after the pin at
 SS and 358.6 to 415.1 ps at FF (early and late, with the 5% derates), within 4 ps of the mean at
 both corners. The specification allows at most 595 ps of insertion through both levels on ``clk``
-and 100 ps of skew (Marina-CSUM specification, section Clock tree). Run 18t measured 478.6 ps and
-84.5 ps on ``clk`` (``check-clock-tree``); on ``clk_lite`` its insertion is 639.8 ps against 710,
-and its skew 163.7 ps against 100. Run 17t's mean register arrival at the top was 443.3 ps at SS
-and 302.7 ps at FF in sign-off; run 18t's was not read out.
+and 100 ps of skew (Marina-CSUM specification, section Clock tree). Run 19t measured 489.6 ps and
+89.2 ps on ``clk`` (``check-clock-tree``), and 493.0 ps and 10.8 ps on ``clk_lite``. Run 17t's
+mean register arrival at the top was 443.3 ps at SS and 302.7 ps at FF in sign-off; later runs'
+were not read out.
 
 Drive ``clk`` no weaker than a ``BUFx4_ASAP7_75t_L``, which the SDC assumes at every input, clock
 included.
@@ -200,7 +202,9 @@ drives it, because the AXI4-Lite budgets count from that pin. Each rising edge o
 ``s_axil_aclk`` follows every second rising edge of ``clk``, delayed by the divider and its tree.
 In run 14 it left the block 644.4 to 741.1 ps after ``clk`` entered at SS, and 419.9 to 483.3 ps
 at FF. Between the midpoints it lags the reference register's ``clk`` by 165 ps at SS and 65 ps
-at FF. The divider's phase
+at FF. Since run 19t the pin's buffer stands beside the pin and takes the divided clock from the
+mux through trunk buffers of its own, no longer from a branch of ``clk_lite``'s tree; run 19t's
+delays at the pin were not read out, and its AXI4-Lite port timing passes sign-off. The divider's phase
 is set when it is cleared in a joint reset (see Resets), and ``s_axil_aclk`` rests at 0 while both
 resets are low. A reset of one domain alone never stops it or moves its phase.
 
@@ -347,7 +351,7 @@ Source points       5 along each strap under a pad, 435 on ``VDD`` and 480 on ``
 Each bump must cover at least one M9 strap of its own rail. If your bump array differs in pitch,
 pad size or position, the block's drop must be analysed again.
 
-At the power-virus activity the block draws 279.7 mW (run 17t), of which each engine draws
+At the power-virus activity the block draws 280.5 mW (run 19t), of which each engine draws
 50.2 mW (run 16). The static IR drop must be at most 3% per rail at 1.25 times the virus current,
 which is 2.4% at the virus current, shared as follows (Marina-CSUM specification, section Power
 grid and IR drop).
@@ -356,21 +360,21 @@ grid and IR drop).
 Part                                            Budget    Measured                                      Run
 ==============================================  ========  ============================================  ======
 Engine, from the top's M7 landings              0.4%      0.25% on ``VDD``, 0.28% on ``VSS``            16
-Top, from the bumps to each engine's pins       2.0%      1.95% on ``VDD``, 2.13% on ``VSS``            17t
-Flat, at 1.25 times the virus current           3.0%      3.007% at ``u_engine_0`` on ``VSS``           16, 17t
+Top, from the bumps to each engine's pins       2.0%      1.64% on ``VDD``, 1.93% on ``VSS``            19t
+Flat, at 1.25 times the virus current           3.0%      2.764% at ``u_engine_0`` on ``VSS``           16, 19t
 ==============================================  ========  ============================================  ======
 
 The 3% is counted from the bumps, and the block takes all of it, so none is left to the chip.
 Any drop ahead of the bumps, in the package, the board and the regulator, must come out of the
-chip's own supply budget on top of the block's. The block already exceeds its share.
+chip's own supply budget on top of the block's.
 
 Known misses and weaknesses
 ---------------------------
 
-The design is not signed off. The engine's full sign-off passes (run 16g). The top's sign-off of
-run 18t fails; its DRC deck, run on its own, passes. Each item below is in the project's list of open
-sign-off items or in the open list of the Marina-CSUM README (section What is closed and what is
-open), with the run that measured it.
+The design is not signed off. The engine's full sign-off passes (runs 16g and 19e). The top's
+sign-off of run 19t (run 19c) fails on the items below. Each item is in the project's list of
+open sign-off items or in the open list of the Marina-CSUM README (section What is closed and what
+is open), with the run that measured it.
 
 .. list-table::
    :header-rows: 1
@@ -378,33 +382,21 @@ open), with the run that measured it.
    * - Area
      - Miss
      - Run
-   * - Setup, top
-     - -29.4 ps at SS inside the AXI4-Lite slave, from the address registers into the counter view (26 endpoints)
-     - 18t
-   * - Setup, flat
-     - -32.1 ps at SS
-     - 18t
    * - Hold, top
-     - -56.3 ps at FF in mode shift from ``s_axil_araddr`` into the address registers (12 endpoints); mode func passes
-     - 18t
-   * - Output hold, top
-     - -29.7 ps at FF at ``s_axil_rdata[16]`` against ``s_axil_aclk`` (2 outputs)
-     - 18t
-   * - Hold, flat
-     - -29.7 ps at FF in mode func and -42.5 ps in mode shift; SS passes
-     - 18t
-   * - Clock skew
-     - 163.7 ps on ``clk_lite`` against 100, the read data registers at 476.1 ps and the address registers at 639.8 ps; ``clk`` passes (84.5 ps)
-     - 18t
+     - -6.8 ps at FF in mode shift and -5.8 ps in mode func from ``tx_axis_tdata[347]`` into two transmit ingress entry registers
+     - 19t
+   * - Setup, flat
+     - -27.9 ps at SS from the AXI4-Lite seed registers into ``u_engine_2``'s context; the top's sign-off, timed by the engine's Liberty view, passes
+     - 19t
    * - Clock trunk
-     - 240.1 ps from the clock pin to ``u_engine_1``'s clock pin against 240
-     - 18t
+     - 245.1 ps from the clock pin to ``u_engine_0``'s clock pin against 240
+     - 19t
    * - Slew
-     - 51 top pins over 0.32 ns at SS, the worst 0.56 ns
-     - 18t
-   * - IR drop
-     - Top 65.9% on ``VSS`` at the first row beside ``u_engine_3``'s pin halo, whose ``VSS`` rail crosses no strap
-     - 18t
+     - 3 top pins over 0.32 ns at SS, the worst 0.341 ns
+     - 19t
+   * - DRC
+     - 4 ``M6.W.3`` and 6 ``M7.W.3`` markers on wires of twice the minimum width, which the clock trunk's rule draws
+     - 19t
    * - Performance
      - Back-to-back 64-byte frames of one context retire about one every 12 cycles
      - RTL
@@ -420,8 +412,9 @@ The hand-off itself has the following weaknesses, found by ``make handoff`` and
 the LEF and SDC checks passed, and the Liberty view read up to 203.6 ps more optimistic than flat
 timing in setup at SS (``u_engine_2/seed_data[47]``) and 136.8 ps at FF. On run 18t's top they
 pass again, and the Liberty view reads up to 155.9 ps optimistic in setup at SS
-(``u_engine_2/seed_data[59]``), 95.8 ps at FF and 35.1 ps in hold at SS; the table below is run
-14's.
+(``u_engine_2/seed_data[59]``), 95.8 ps at FF and 35.1 ps in hold at SS. On run 19t's top they read up to 186.9 ps optimistic in setup at SS
+(``u_engine_2/seed_data[15]``), 122.0 ps at FF and 40.5 ps in hold at SS; the table
+below is run 14's.
 
 * The engine's Liberty view is optimistic against flat timing. Its setup and hold checks are
   single values, independent of the input slew, and 990 of the engine's 2,840 timed inputs see

@@ -146,6 +146,127 @@ minutes. Its slew repair left 2 of the 3 pins over the limit.
 
 The ECO's detailed routing changed the wires of 10 of the 52 clock trunk nets (read by comparing
 each trunk net's wire in the two databases with ``flow/scripts/trunk_compare.py``, which on run
-18t's pair lists the six nets that its ECO changed, ``clock_trunk_column_1_out`` among them). None lost a run as in run 18t, where ``clock_trunk_column_1_out`` fell from 141.1 um
-of wire to 3.5 um: the largest change here is ``clock_trunk_port_out``, from 167.7 to 156.6 um.
-Sign-off's ``lvs`` and ``parasitics`` below judge whether they connect.
+18t's pair lists the six nets that its ECO changed, ``clock_trunk_column_1_out`` among them). The largest change is ``clock_trunk_port_out``, from 167.7 to 156.6 um of wire (in run 18t
+``clock_trunk_column_1_out`` fell from 141.1 um to 3.5 um). ``make top-finish`` then ran on the
+ECO's database, and sign-off run 19 found that net open again:
+
+.. code-block:: text
+
+   run 19:  FAIL  parasitics   0 of 3 items passed
+                    fail SS: 1 of 56062 loaded nets have no or partial parasitics (unrouted or open?): clock_trunk_port_out
+   run 19:  PASS  slack        36 of 36 items passed
+   run 19:  OPEN  electrical   slew/func/SS: 2 pins over; worst scan_en_tree_l1_7/A 0.3244 ns, scan_en_tree_l1_6/A 0.3218 ns
+
+On the ECO's database every timing item of sign-off passed, setup, hold and output hold in both
+modes at every corner, but with the clock port's trunk net open it is no layout to hand over.
+Run 19 was stopped there. The ECO's router rips up and routes again nets of the trunk, which
+carry a non-default rule and are marked do not touch, and leaves one of them open; holding them
+through the ECO's routing is still not done.
+
+Finish and sign-off
+-------------------
+
+The database that sign-off judged (run 19c) is the routing stage's, with the ECO's 65 setup swaps
+applied in place by ``eco_apply.tcl``, the step that ``make top-eco`` takes when nothing needs
+new cells. Since the stage's recipe took the repair branch, the swaps and ORFS's finish and GDS
+steps ran by hand in a scratch work folder, and their results replaced the ECO's in build/; the
+eco and finish stamps were removed. The ECO's own results were kept aside, outside the repository.
+
+
+Run 19c, every check on the configuration of commit 0204818, 14 jobs:
+
+.. code-block:: text
+
+   PASS  lock, size, placement, structure, design, grid, bench, rtl, equiv, parasitics, corners,
+         crossings, coverage, macros, gatesim, power, mutants, routing, exceptions, clocks,
+         constrained, sdc, lvs, levels, goals
+   PASS  ir           2 of 2 items passed (VDD 1.64%, VSS 1.93% at 280.5 mW)
+   OPEN  slack        34 of 36 items passed
+           fail hold/func/FF: -0.005811 ns, tx_axis_tdata[347] to u_tx_ingress/g_entry[0].data_q[347]$_DFF_P_/D; 2 of 20011 endpoints miss
+           fail hold/shift/FF: -0.006794 ns, tx_axis_tdata[347] to u_tx_ingress/g_entry[0].data_q[347]$_DFF_P_/D; 2 of 28612 endpoints miss
+   OPEN  electrical   slew/func/SS: 3 pins over; worst wire23573/A 0.3413 ns (at most 0.32), scan_en_tree_l1_7/A 0.3244 ns
+   FAIL  drc          3 of 5 items passed, 3450 s
+           fail rule/M6.W.3: 4 of 'M6 vertical width may not be an even integer multiple of its minimum width' at (160.64, 134.35) ...
+           fail rule/M7.W.3: 6 of 'M7 horizontal width may not be an even integer multiple of its minimum width' at (460.56, 143.73) ...
+           note: the deck ran on 331 of the die's 1653 windows; --seed draws others
+           note: 594209 markers lie in 18 rules that stock blocks break too, and are not judged
+   FAIL  record       19 of 22 items passed (cell area, setup and hold slack moved from run 18b's)
+   SIGNOFF FAIL marina_csum (not signed off): 26 passed; failed: drc, record; open: slack, electrical
+
+``record`` compared run 19c with run 18b's figures in runs/signoff.csv; they were recorded again
+with ``signoff run --record --only size,placement,design,slack`` on the same layout. The two
+width rules are new against run 18t's deck run, which drew other windows. They fall on wires of
+twice the minimum width on M6 and M7, and only the clock trunk's rule draws such wires, since it
+doubles the width on both layers (run 18t's change for its M5 stubs). The nets were not traced.
+
+Own checks on this layout with run 16's engine:
+
+.. code-block:: text
+
+   PASS  clk insertion: 489.6 ps at u_tx_reorder/g_bank[1].u_bank/u_macro/rclk over 45257 pins, at most 595
+   PASS  clk skew: 89.2 ps, from 400.4 at u_engine_2/u_ingest/beat_desc[26]$_DFF_P_/CLK, at most 100
+   PASS  clk_lite insertion: 493.0 ps at u_lite_regs/awready_q$_SDFF_PP0_/CLK over 244 pins, at most 710
+   PASS  clk_lite skew: 10.8 ps, from 482.2 at u_lite_regs/rdata_q[13]$_SDFFE_PN0P_/CLK, at most 100
+   FAIL  top to engine clock pin: 245.1 ps at u_engine_0/clk (first cell u_engine_0/clkbuf_0_clk/A), at most 240
+   PASS  engine tree: 235.5 ps from u_engine_0/clk to u_engine_0/u_reader/entry_data[0][193]$_DFFE_PP_/CLK, at most 300
+   FAIL  setup func slow: worst slack -27.9 ps, TNS -89.3 ps
+   PASS  hold func slow: worst slack 1.9 ps
+   PASS  hold func fast: worst slack 5.6 ps
+   PASS  hold shift slow: worst slack 1.6 ps
+   PASS  hold shift fast: worst slack 5.6 ps
+   PASS  marina_csum SLVT share: 3.75% of 54455 cells, at most 28%
+   PASS  flat IR drop: 4 engines within 3.0 % (2.764% at u_engine_0 on VSS)
+
+``check-flat-timing``'s setup miss runs from ``u_lite_regs/seed_data_q[15]`` on ``clk_lite``
+into ``u_engine_2/u_context/seed_held_data[15]``; the engine's Liberty view reads that pin 186.9
+ps more optimistic than flat timing (``handoff-check``), so the top's sign-off does not see it.
+Flat hold at FF passes where sign-off's misses by 6.8 ps at the same two registers; the two time
+the port inputs against different references, which was not compared further.
+The floorplan check keeps the engines' 4.32 um pin-side keep-out from ``TOP_ENGINE_PIN_HALO`` now
+that the halos are dropped; given 6.48 um instead, it fails on all four engines (8 rows inside).
+
+Results against run 18t
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 18t
+     - Run 19t
+   * - Setup at SS (sign-off)
+     - -29.4 ps, 26 endpoints
+     - passes (+13.9 ps)
+   * - Register hold at FF (sign-off)
+     - -56.3 ps in mode shift, 12 endpoints
+     - -6.8 ps in mode shift, 2 endpoints
+   * - Output hold at FF
+     - -29.7 ps at ``s_axil_rdata[16]``
+     - passes
+   * - ``clk_lite`` skew
+     - 163.7 ps
+     - 10.8 ps
+   * - ``clk_lite`` port register skew
+     - 132.0 ps at SS
+     - passes
+   * - Pins over the slew limit at SS
+     - 51
+     - 3
+   * - VSS drop at the top
+     - 65.9%
+     - 1.93%
+   * - Flat setup at SS
+     - -32.1 ps
+     - -27.9 ps
+   * - Flat hold at FF
+     - -42.5 ps in mode shift
+     - +5.6 ps
+   * - Trunk to an engine clock pin
+     - 240.1 ps
+     - 245.1 ps
+   * - DRC deck
+     - passes (other windows)
+     - 10 width markers on the trunk's double-width wires
+
+Not run: the routed-top ECO with the trunk held, the DRC deck on other windows, an analysis of
+the trunk's 5 ps, and a release.

@@ -291,6 +291,16 @@ corners. Runs used 8 threads for the engine and 4 to 8 for the top, and trials 4
      - 0 router markers; deck passes (331 of 1,653 windows)
      - not counted
      - run18t_top.rst
+   * - 19t
+     - ``marina_csum``
+     - rebuilt from the floorplan: engine halos dropped before the grid, clk_lite's outlying registers gathered, ``s_axil_aclk`` on its own run, buffers of constants removed, 40% slew margin at global routing; routed to zero; the routed ECO left a trunk net open, so finish and ``signoff run`` used the routed database with the ECO's setup swaps
+     - passes at SS (sign-off run 19c); +19.9 after the routed ECO, not kept
+     - 0 (sign-off)
+     - -6.8 at FF in mode shift, 2 endpoints; 5,954 ECO buffers at global routing
+     - 0
+     - 0 router markers; deck: 10 width markers on the trunk's double-width M6 and M7 (331 of 1,653 windows)
+     - 54,455 logic cells (``check-final-cells``)
+     - run19t_top.rst
    * - 15t, trial
      - ``marina_csum``
      - global routing with repair, on run 13's engine views

@@ -134,3 +134,23 @@ passes. The 461 mV sit at ``u_crossbar/_6166_`` (140.454, 117.18 um), on the fir
 ``u_engine_3``'s pin halo: the engine's halo also ends the core grid's M5 straps, whose VSS
 pieces begin at y = 117.697 um, above that row's VSS rail at y = 117.18 um, so the rail reaches
 a strap only along M1 and M2. ``marina_csum_ir.png`` is now the map of run 18t, at 0 to 14 mV.
+
+Routed top, run 19t
+-------------------
+
+Run 19t drops the engines' halos before the grid is built, so the core grid's M5 straps run to
+the engines' edges and cross the first row's rails there (run19t_top.rst). Sign-off's IR check of
+its routed top (run 19c, 280.5 mW) and ``make check-ir-flat`` with the engine's sign-off run 19e
+read:
+
+========================================  ====================  ==========================
+Level                                     Worst VDD             Worst VSS
+========================================  ====================  ==========================
+Top, 280.5 mW                             11.5 mV (1.64%)       13.5 mV (1.93%)
+Engine (run 19e)                          1.740 mV              1.951 mV
+Flat, 1.25 x                              2.359% (u_engine_1)   2.764% (u_engine_0)
+========================================  ====================  ==========================
+
+The top passes its 2.0% share on both rails and the flat sum passes 3%. The worst drops are
+again at the engines' pins. ``marina_csum_ir.png`` is now the map of run 19t, at 0 to 14 mV, and
+``csum_engine_ir.png`` is unchanged.

@@ -9,55 +9,54 @@ digests of NVMe/TCP and iSCSI PDUs that span segments. Results retire in arrival
 level, `marina_csum`, that places four copies of one hardened engine partition, `csum_engine`,
 with 24 SRAM macros in all.
 
-![marina_csum after routing, run 18t, cells coloured by unit](runs/marina_csum_routed.png)
+![marina_csum after routing, run 19t, cells coloured by unit](runs/marina_csum_routed.png)
 
 The design is **not signed off**: the engine is, the top is not. The engine (run 16) is routed to
-zero violations and its full sign-off run 16g reads **SIGNOFF PASS csum_engine** (29 checks
-passed, 5 not applicable). The top (run 18t) was rebuilt from synthesis on the current RTL and
-routed to zero router markers, and its layout passes LVS, extraction, routing, gate-level
-simulation, the `rtl` and `equiv` proofs, crossings, bench, coverage and mutants. It misses
-setup by 29.4 ps and hold by 56.3 ps in mode shift and 29.7 ps at an output, all in the AXI4-Lite
-slave, whose clock tree came out with 163.7 ps of skew; the slew limit on 51 pins; and the IR
-limit on VSS, where the power grid leaves the first row beside each engine's pin halo without a
-strap (65.9%). The routed-top ECO closed most of the timing but broke the clock trunk, so sign-off
-judged the routed database from before it, where the DRC deck passes too. RTL freeze
-stands at commit 3d0cc92, with three later changes for reasons from reports (commits 7308618,
-ceb062a and 8d5b13c) and assertions for two mutant survivors.
+zero violations, and its full sign-off, run again on the current RTL as run 19e, reads
+**SIGNOFF PASS csum_engine** (29 checks passed, 5 not applicable). The top (run 19t) was rebuilt
+from its floorplan with four flow changes and routed to zero router markers. Its sign-off run 19c
+passes every check but two: hold at the fast corner misses by 6.8 ps at two transmit ingress
+entry registers, and three pins are over the slew limit (worst 0.341 ns against 0.32 ns).
+The DRC deck finds 10 markers in two width rules on the clock trunk's double-width M6 and M7 wires, which run 18t's windows did not reach. Setup, output hold, the AXI4-Lite port timing, the clocks check and IR (1.93% on VSS and
+1.64% on VDD against 2.0%) now pass. The routed-top ECO closed the hold misses too, but its
+detailed routing left a clock trunk net open, so sign-off judged the routed database with the
+ECO's setup swaps applied in place. RTL freeze stands at commit 3d0cc92, with three later
+changes for reasons from reports (commits 7308618, ceb062a and 8d5b13c) and assertions for two
+mutant survivors.
 
 ## Targets and measured results
 
-The engine's figures come from run 16 (flow at commit 5eb9775, ECO at c3d7a71, sign-off runs 16f
-and 16g on the scripts of commit c3d7a71 and the configuration of commit 5dda8f9). The top's come
-from run 18t (RTL at commit 8d5b13c, flow to detailed routing at 361a152 with the grt and route
-stamps of 47ea7c9, finish by hand from the routing stage's database, sign-off run 18b without
-the DRC deck and run 18drc with it, on the configuration of commit 47ea7c9). Timing is at
-the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 28 ps of setup uncertainty, from sign-off
-unless the row says otherwise. runs/runs.rst has every run.
+The engine's figures come from run 16 (flow at commit 5eb9775, ECO at c3d7a71), signed off again
+as run 19e on the configuration of commit 79d0b38. The top's come from run 19t (RTL at commit
+8d5b13c, flow to detailed routing at a7fc0bd, the routed ECO's setup swaps and finish by hand on
+the routing stage's database, sign-off run 19c on the configuration of commit 0204818). Timing
+is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 28 ps of setup uncertainty, from
+sign-off unless the row says otherwise. runs/runs.rst has every run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, engine | 941 ps in both modes, every corner | setup +7.2 ps at SS, hold +5.9 ps at FF, in both modes | run 16 |
-| Core clock, top | 941 ps in both modes, every corner | setup -29.4 ps at SS (26 endpoints, in the AXI4-Lite slave); hold -56.3 ps at FF in mode shift (12 AXI4-Lite address inputs) and -29.7 ps at the output `s_axil_rdata[16]` at FF; register hold in mode func passes | run 18t |
-| Flat timing through the hierarchy | 941 ps, both modes, SS and FF | setup -32.1 ps at SS; hold +1.2 ps at SS, -29.7 ps at FF in mode func and -42.5 ps at FF in mode shift | run 18t, `check-flat-timing` |
+| Core clock, top | 941 ps in both modes, every corner | setup passes at SS; hold -6.8 ps at FF in mode shift and -5.8 ps in mode func at 2 transmit ingress entry registers behind `tx_axis_tdata[347]`; output hold and the AXI4-Lite ports pass | run 19t, sign-off run 19c |
+| Flat timing through the hierarchy | 941 ps, both modes, SS and FF | setup -27.9 ps at SS (seed data from the AXI4-Lite slave into `u_engine_2`'s context); hold +1.6 ps at SS and +5.6 ps at FF, both modes | run 19t, `check-flat-timing` |
 | Throughput, lesser port | at least 47.1 bytes/cycle | 59.25 bytes/cycle | bench `+test=workload` |
 | Throughput, one context | 32 bytes/cycle (one engine) | 5.33 bytes/cycle at 64 bytes, 26.32 at 1,500 bytes | bench `+test=workload` |
 | Result latency, 64-byte frame | at most 24 cycles | 24 cycles | bench `+test=latency` |
 | Engine cells | about 21,000 planned, 63,000 at sign-off (1.5 x 42,000) | 47,403 logic cells, 51,230 placed | run 16 |
-| Top cells, engines excluded | about 18,000 planned, 54,000 at sign-off (1.5 x 36,000) | 52,663 logic cells | run 18t, `check-final-cells` |
-| SLVT share | at most 28% of cells | 3.81% in the top, 2.86% of 257,583 cells with the engines | run 18t, `check-final-cells` |
-| Outline | at most 29,100 um2 engine, 165,000 um2 top | 28,466 um2 and 162,400 um2 (567.972 x 285.93 um) | runs 16 and 18t |
-| Engine clock tree | at most 300 ps from the engine's clock pin | 235.1 ps to the latest register; mean arrival 207.3 ps at SS; skew 68.4 ps; port register skew 43.5 ps against 47.05 | runs 16 and 18t |
-| Top trunk to each engine clock pin | at most 240 ps | 240.1 ps at `u_engine_1` | run 18t, `check-clock-tree` |
-| Clock insertion through the hierarchy | 595 ps on `clk`, 710 ps on `clk_lite` | 478.6 ps on `clk`, 639.8 ps on `clk_lite` | run 18t, `check-clock-tree` |
-| Clock skew | at most 100 ps | 84.5 ps on `clk`, 163.7 ps on `clk_lite` (read data registers at 476.1 ps, address registers at 639.8 ps) | run 18t, `check-clock-tree` |
-| Clock slew at TT | at most 60 ps | engine 51.2 ps, top 27.3 ps | runs 16 and 18t |
-| Port register skew | within 47 ps of the mean on `clk`, 94.1 ps on `clk_lite` | engine 43.5 ps; top 36.1 ps at SS on `clk` (2,930 port registers), 132.0 ps on `clk_lite` (12 AXI4-Lite address registers over) | runs 16 and 18t |
-| Slew at SS | 0.32 ns | engine passes; top 51 pins over, worst 0.56 ns (a wire buffer) | runs 16 and 18t |
+| Top cells, engines excluded | about 18,000 planned, at most 54,000 in the synthesized netlist (1.5 x 36,000) | 26,068 synthesized (sign-off's `size` check passes); 54,455 logic cells after routing, with the flow's repair and hold buffers | run 19t, sign-off run 19c and `check-final-cells` |
+| SLVT share | at most 28% of cells | 3.75% in the top, 2.86% of 259,375 cells with the engines | run 19t, `check-final-cells` |
+| Outline | at most 29,100 um2 engine, 165,000 um2 top | 28,466 um2 and 162,400 um2 (567.972 x 285.93 um) | runs 16 and 19t |
+| Engine clock tree | at most 300 ps from the engine's clock pin | 235.5 ps to the latest register; skew 68.4 ps and port register skew 43.5 ps against 47.05 in run 16 | runs 16 and 19t |
+| Top trunk to each engine clock pin | at most 240 ps | 245.1 ps at `u_engine_0` | run 19t, `check-clock-tree` |
+| Clock insertion through the hierarchy | 595 ps on `clk`, 710 ps on `clk_lite` | 489.6 ps on `clk`, 493.0 ps on `clk_lite` | run 19t, `check-clock-tree` |
+| Clock skew | at most 100 ps | 89.2 ps on `clk`, 10.8 ps on `clk_lite` | run 19t, `check-clock-tree` |
+| Clock slew at TT | at most 60 ps | engine 51.2 ps; top passes the `clocks` check | runs 16 and 19t |
+| Port register skew | within 47 ps of the mean on `clk`, 94.1 ps on `clk_lite` | engine 43.5 ps; top passes the `clocks` check at every corner | runs 16 and 19t |
+| Slew at SS | 0.32 ns | engine passes; top 3 pins over, worst 0.341 ns (a wire buffer), the others 0.324 and 0.322 ns (`scan_en` tree buffers) | runs 16 and 19t |
 | Starting utilization, engine | 54%, cells and macros | 54.0% at the floorplan | run 16 |
-| Plain channels at the top | at most 12 um | 11.448 um between the engine columns | run 18t |
-| Static IR drop | at most 3% at 1.25 x virus current (0.4% engine, 2.0% top at the virus current) | engine 0.28% (50.2 mW); top 1.64% on VDD and 65.9% on VSS at one row beside `u_engine_3`'s pin halo whose rail crosses no strap (279.9 mW), 1.93% on VSS at the engines' pins; flat 2.762% at 1.25 x on VSS at `u_engine_0` | runs 16 and 18t, `check-ir-flat` |
-| Coverage | 90% of lines and branches at both levels | 100% and 100% at both levels | run 16 (engine), sign-off run 18b (top) |
-| Mutants | 26 of 30 and 14 of 20 at each level | engine 28/30 and 20/20; top 29/30 and 19/20 with the engine's modules left to their own level | run 16; top in sign-off run 18b |
+| Plain channels at the top | at most 12 um | 11.448 um between the engine columns | run 19t |
+| Static IR drop | at most 3% at 1.25 x virus current (0.4% engine, 2.0% top at the virus current) | engine 0.28% (50.2 mW); top 1.64% on VDD and 1.93% on VSS (280.5 mW); flat 2.764% at 1.25 x on VSS at `u_engine_0` | runs 16, 19e and 19t, `check-ir-flat` |
+| Coverage | 90% of lines and branches at both levels | 100% and 100% at both levels | run 16 (engine), sign-off run 19c (top) |
+| Mutants | 26 of 30 and 14 of 20 at each level | engine 28/30 and 20/20; top 29/30 and 19/20 with the engine's modules left to their own level | run 16; top in sign-off run 19c |
 | Power virus access rates | every staging, context and reorder macro every cycle | 0.500, 0.500 and 1.000 accesses per macro per cycle, the most that the function allows (runs/ir/ir_virus.rst) | bench `+test=virus` |
 
 ## What is closed and what is open
@@ -69,45 +68,46 @@ Closed:
   self-checking testbench: 12 runs pass at both levels with 100% line and branch coverage.
 - Synthesis, floorplan, power grid, scan, placement, clock trees, routing and GDS of both levels
   from committed scripts, with a timing ECO at the top on its global routes and a swap ECO on
-  the routed engine. The top's ECO on its routed database is scripted and ran once (run 18t),
-  where it broke the clock trunk (see Open).
-- The engine, signed off (run 16g, SIGNOFF PASS).
-- At the top, on run 18t: detailed routing to zero router markers; LVS, extraction, the routing
-  check, the `rtl` and `equiv` proofs, crossings, gate-level simulation, bench, coverage,
-  mutants, grid, placement, macros, corners, power, SDC, constraints and exceptions pass in
-  sign-off, and so does the DRC deck in a run of its own (run 18drc, 331 of 1,653 windows, with
-  591,484 markers in rules that stock blocks break too, which it does not judge); `clk` insertion and skew, `clk_lite` insertion and the engine tree pass
-  `check-clock-tree`; flat IR passes `check-ir-flat` (2.762%).
+  the routed engine. The top's ECO on its routed database is scripted and ran end to end in runs
+  18t and 19t, where it breaks the clock trunk (see Open).
+- The engine, signed off (run 16, sign-off runs 16g and 19e, SIGNOFF PASS).
+- At the top, on run 19t (sign-off run 19c): detailed routing to zero router markers; lock, levels, goals,
+  size, placement, structure, design, grid, bench, `rtl` and `equiv` proofs, extraction,
+  corners, crossings, coverage, macros, gate-level simulation, power, mutants, IR, routing,
+  exceptions, clocks, constraints, SDC and LVS pass; `clk` and `clk_lite` insertion
+  and skew and the engine tree pass `check-clock-tree`; flat IR passes `check-ir-flat` (2.764%).
 - CI (`make ci`, 12 steps): the model tests, the function checks of both levels, the own checks'
   bad inputs, the engine through placement with its placed and floorplan checks, and
-  `signoff run --early` at both levels. `.ci/run` passed in 1,890 s (32 minutes) on a clean
-  clone at commit 6883b0c on the build machine, beside other runs, over the 20-minute aim.
+  `signoff run --early` at both levels. `.ci/run` passed in 2,106 s (35 minutes) on a clean
+  clone at commit fae1f28 on the build machine, beside the top's routed ECO, over the 20-minute
+  aim. Running the function checks beside the engine's flow would save about ten minutes, but
+  the mutant proofs take tens of GB, so the steps stay one after the other.
 - The hand-off views (`make handoff`) and own checks for flat timing, insertion and skew, clock
   slew, SLVT share, flat IR, scan shift, four-state reset and the hand-off views, each seen to
   fail on its bad input in tests/cases.
 
-Open (each with its figure in signoff/pending, causes in runs/run18t_top.rst):
-- The AXI4-Lite slave's clock tree: 163.7 ps of `clk_lite` skew, behind every timing miss of the
-  top (setup -29.4 ps, hold -56.3 ps in mode shift, output hold -29.7 ps at `s_axil_rdata`,
-  `clk_lite` port register skew 132.0 ps). The address registers beside the `s_axil` pins at
-  the southwest corner hang on one long branch from the `clk_lite` root in the strip, which the
-  tree builder did not balance.
-- IR on VSS at the top (65.9%): the engines' own halo ends the core grid's M5 straps above the
-  first row beside the south engines' pin edges (`u_engine_1`, `u_engine_3`), so that row's VSS
-  rail crosses no strap; the north engines' edge rail is VDD and crosses its straps. The fix
-  needs a new floorplan.
-- The routed-top ECO (`make top-eco`) rips up and breaks the clock trunk (two nets open in run
-  18), so run 18t's sign-off used the routed database from before it; the trunk nets must be
-  held through its detailed routing.
-- Slew on 51 pins at SS; the trunk to `u_engine_1` at 240.1 ps against 240.
-- The engine's sign-off report (run 16g) predates the ingress RTL change, which the `levels`
-  check flags.
-- The engine's Liberty views ignore input slew in their setup and hold checks (`handoff-check`,
-  up to 155.9 ps optimistic in setup at SS on run 18t's top, 203.6 ps on run 17t's).
+Open (each with its figure in signoff/pending, causes in runs/run19t_top.rst):
+- Hold at FF at the top: -6.8 ps in mode shift and -5.8 ps in mode func at
+  `u_tx_ingress/g_entry[0|1].data_q[347]`, from the pin `tx_axis_tdata[347]`. The routed ECO
+  buffers both and passes, but see the next item.
+- The routed-top ECO (`make top-eco`) rips up nets of the clock trunk, which carry a non-default
+  rule and are marked do not touch, and leaves one open: `clock_trunk_column_1_out` in run 18t,
+  `clock_trunk_port_out` in run 19t (sign-off run 19: parasitics fail, every timing item passes).
+  The trunk nets must be held through its detailed routing.
+- Slew on 3 pins at SS (worst 0.341 ns at the wire buffer `wire23573`; two `scan_en` tree
+  buffers at 0.324 and 0.322 ns); the routed ECO's repair left two of them.
+- DRC: 4 `M6.W.3` and 6 `M7.W.3` markers (a width that is an even multiple of the minimum) on
+  M6 and M7 wires of twice the minimum width, which only the clock trunk's non-default rule
+  draws; the deck ran on 331 of the die's 1,653 windows, and run 18t's windows did not reach
+  them. The rule needs an odd multiple and the top routed again.
+- The trunk to `u_engine_0` at 245.1 ps against 240 (240.1 ps in run 18t); not analysed.
+- Flat setup -27.9 ps at SS from the AXI4-Lite seed registers into the engines' context, which
+  the top's sign-off, timed by the engine's Liberty views, does not see.
+- The engine's Liberty views ignore input slew in their setup and hold checks (`handoff-check`, up to 186.9 ps optimistic in setup at SS on run 19t's top).
 - Two top mutant survivors that no port can show: assertions that fail on each
   (`a_entry_edge` in the reorder holding entries, `a_select_valid` in the crossbar) fire when
   the mutant is copied into the RTL, but sign-off's mutant runs strip assertions, so both still
-  count as survivors (29 of 30 and 19 of 20, within the bars).
+  count as survivors (within the bars).
 - One context reaches 5.33 bytes per cycle at 64 bytes, since frames of one context wait for
   the previous frame's context write-back.
 - No release has been run.
