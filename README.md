@@ -15,14 +15,16 @@ The design is **not signed off**: the engine is, the top is not. The engine (run
 zero violations, and its full sign-off, run again on the current RTL as run 19e, reads
 **SIGNOFF PASS csum_engine** (29 checks passed, 5 not applicable). The top (run 19t) was rebuilt
 from its floorplan with four flow changes and routed to zero router markers. Its sign-off run 19c
-passes every check but two: hold at the fast corner misses by 6.8 ps at two transmit ingress
-entry registers, and three pins are over the slew limit (worst 0.341 ns against 0.32 ns).
-The DRC deck finds 10 markers in two width rules on the clock trunk's double-width M6 and M7 wires, which run 18t's windows did not reach. Setup, output hold, the AXI4-Lite port timing, the clocks check and IR (1.93% on VSS and
-1.64% on VDD against 2.0%) now pass. The routed-top ECO closed the hold misses too, but its
-detailed routing left a clock trunk net open, so sign-off judged the routed database with the
-ECO's setup swaps applied in place. RTL freeze stands at commit 3d0cc92, with three later
-changes for reasons from reports (commits 7308618, ceb062a and 8d5b13c) and assertions for two
-mutant survivors.
+fails on three items: hold at the fast corner misses by 6.8 ps at two transmit ingress entry
+registers, three pins are over the slew limit (worst 0.341 ns against 0.32 ns), and the DRC deck
+finds 10 markers in two width rules on the clock trunk's double-width M6 and M7 wires, which run
+18t's deck windows did not reach (its `record` check, against run 18b's figures, failed too, and
+the figures were recorded again). Setup, output hold, the AXI4-Lite port timing, the clocks check,
+LVS and IR (1.93% on VSS and 1.64% on VDD against 2.0%) pass. The routed-top ECO closed the hold
+misses too, but its detailed routing left a clock trunk net open, so sign-off judged the routed
+database with the ECO's setup swaps applied in place. RTL freeze stands at commit 3d0cc92, with
+three later changes for reasons from reports (commits 7308618, ceb062a and 8d5b13c) and
+assertions for two mutant survivors.
 
 ## Targets and measured results
 
@@ -71,8 +73,8 @@ Closed:
   the routed engine. The top's ECO on its routed database is scripted and ran end to end in runs
   18t and 19t, where it breaks the clock trunk (see Open).
 - The engine, signed off (run 16, sign-off runs 16g and 19e, SIGNOFF PASS).
-- At the top, on run 19t (sign-off run 19c): detailed routing to zero router markers; lock, levels, goals,
-  size, placement, structure, design, grid, bench, `rtl` and `equiv` proofs, extraction,
+- At the top, on run 19t (sign-off run 19c): detailed routing to zero router markers; lock,
+  levels, goals, size, placement, structure, design, grid, bench, `rtl` and `equiv` proofs, extraction,
   corners, crossings, coverage, macros, gate-level simulation, power, mutants, IR, routing,
   exceptions, clocks, constraints, SDC and LVS pass; `clk` and `clk_lite` insertion
   and skew and the engine tree pass `check-clock-tree`; flat IR passes `check-ir-flat` (2.764%).
@@ -80,8 +82,8 @@ Closed:
   bad inputs, the engine through placement with its placed and floorplan checks, and
   `signoff run --early` at both levels. `.ci/run` passed in 2,106 s (35 minutes) on a clean
   clone at commit fae1f28 on the build machine, beside the top's routed ECO, over the 20-minute
-  aim. Running the function checks beside the engine's flow would save about ten minutes, but
-  the mutant proofs take tens of GB, so the steps stay one after the other.
+  aim. The function checks and the engine's flow could run side by side, but the mutant proofs
+  take tens of GB, so the steps stay one after the other.
 - The hand-off views (`make handoff`) and own checks for flat timing, insertion and skew, clock
   slew, SLVT share, flat IR, scan shift, four-state reset and the hand-off views, each seen to
   fail on its bad input in tests/cases.
@@ -103,7 +105,8 @@ Open (each with its figure in signoff/pending, causes in runs/run19t_top.rst):
 - The trunk to `u_engine_0` at 245.1 ps against 240 (240.1 ps in run 18t); not analysed.
 - Flat setup -27.9 ps at SS from the AXI4-Lite seed registers into the engines' context, which
   the top's sign-off, timed by the engine's Liberty views, does not see.
-- The engine's Liberty views ignore input slew in their setup and hold checks (`handoff-check`, up to 186.9 ps optimistic in setup at SS on run 19t's top).
+- The engine's Liberty views ignore input slew in their setup and hold checks (`handoff-check`,
+  up to 186.9 ps optimistic in setup at SS on run 19t's top).
 - Two top mutant survivors that no port can show: assertions that fail on each
   (`a_entry_edge` in the reorder holding entries, `a_select_valid` in the crossbar) fire when
   the mutant is copied into the RTL, but sign-off's mutant runs strip assertions, so both still
