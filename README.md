@@ -80,9 +80,9 @@ Closed:
   and skew and the engine tree pass `check-clock-tree`; flat IR passes `check-ir-flat` (2.764%).
 - CI (`make ci`, 12 steps): the model tests, the function checks of both levels, the own checks'
   bad inputs, the engine through placement with its placed and floorplan checks, and
-  `signoff run --early` at both levels. `.ci/run` passed in 2,106 s (35 minutes) on a clean
-  clone at commit fae1f28 on the build machine, beside the top's routed ECO, over the 20-minute
-  aim. The function checks and the engine's flow could run side by side, but the mutant proofs
+  `signoff run --early` at both levels. `.ci/run` passed in 1,734 s (29 minutes) on a clean
+  clone at commit 3792b11 on the build machine, with nothing else running, over the 20-minute
+  aim (2,106 s at fae1f28 beside the top's routed ECO). The function checks and the engine's flow could run side by side, but the mutant proofs
   take tens of GB, so the steps stay one after the other.
 - The hand-off views (`make handoff`) and own checks for flat timing, insertion and skew, clock
   slew, SLVT share, flat IR, scan shift, four-state reset and the hand-off views, each seen to
