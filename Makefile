@@ -341,7 +341,8 @@ top-route: top-grt | engine-route
 # limit and the router left no marker, the setup swaps are made without new
 # cells and the routing stays. Otherwise the ECO's detailed routing also
 # routes the nets of the router's last markers again.
-TOP_ECO_INPUTS = $(FLOW_SCRIPTS)/eco_apply.tcl $(FLOW_SCRIPTS)/eco_extract.tcl $(TOP_TIMING_ECO_INPUTS)
+TOP_ECO_INPUTS = $(FLOW_SCRIPTS)/eco_apply.tcl $(FLOW_SCRIPTS)/eco_extract.tcl \
+	$(FLOW_SCRIPTS)/eco_route.tcl $(TOP_TIMING_ECO_INPUTS)
 TOP_RESULTS = $(call results,marina_csum)
 TOP_ROUTE_MARKERS = $(FLOW_BUILD)/marina_csum/reports/asap7/marina_csum/base/5_route_drc.rpt
 TOP_ROUTED_ECO = ECO_PARASITICS=5_4_eco_routed.spef ECO_DATABASE=5_route_routed.odb \

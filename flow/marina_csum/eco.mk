@@ -27,3 +27,12 @@ export ECO_REPAIR_WIRE_LAYER = M2
 
 # Detailed routing of the changed nets on the routed top
 export ECO_ROUTE_END_ITERATION = 20
+
+# Engine inputs: a buffer beside each input pin over this slew at SS, in ps
+# The engine was signed off with a BUFx4 driving each input; its Liberty view
+# has no slew limit there and ignores the input slew.
+export ECO_ENGINE_PIN_SLEW = 200
+export ECO_ENGINE_PIN_CELL = BUFx4_ASAP7_75t_R
+# Distance of each such buffer from the engine's edge, in um, past the
+# 4.32 um pin-side keep-out
+export ECO_ENGINE_PIN_REACH = 6

@@ -422,14 +422,16 @@ foreach group [lsort [dict keys $loads]] {
 }
 
 # Route the trunk wide and keep the repair off it
-# Trunk nets get double spacing, and double width on M6 and M7, except the
-# short links of the delay chains. Stacked at the taps, where they must climb
+# Trunk nets get double spacing, and three times the minimum width on M6 and
+# M7, except the short links of the delay chains. Twice the width broke the
+# deck's rule against even multiples of the minimum width (M6.W.3, M7.W.3)
+# 10 times in run 19t. Stacked at the taps, where they must climb
 # to M6 and M7, their rule held global routing in overflow for over 20
 # minutes. The register roots' own nets are left to the tree builder, which
 # rewires them. A double-width M5 stub is no width that M5 allows, and its
 # via's pad left a notch at the end that broke M5's rectangle-only rule 33
 # times in run 17t.
-create_ndr -name clock_trunk -width "M6 *2 M7 *2" -spacing {*2}
+create_ndr -name clock_trunk -width "M6 *3 M7 *3" -spacing {*2}
 foreach net $::clock_trunk_nets {
   if { ![regexp {^clock_(root_delay|trunk_divider)_} [$net getName]] } {
     assign_ndr -ndr clock_trunk -net [$net getName]

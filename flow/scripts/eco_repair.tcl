@@ -125,6 +125,56 @@ foreach net [$block getNets] {
   }
 }
 
+# Buffer the engine inputs that see a slow edge
+# The engine's Liberty view has no slew limit on its inputs and its checks
+# ignore the input slew, so the top drove some of them with edges of over
+# 1.2 ns at SS (seed_data, shared by all four engines, in run 19t), which
+# flat timing reads 186.9 ps slower than the view. Each engine input over
+# ECO_ENGINE_PIN_SLEW at SS in mode func gets a buffer beside its pin; the
+# long wire then ends at a standard cell, whose slew limit the repair below
+# holds. The engine was signed off with a BUFx4 driving each input.
+set pin_buffers 0
+set slow_pins {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "csum_engine" } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"
+         || [$net isDoNotTouch] } {
+      continue
+    }
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    set slew [get_property $pin slew_max]
+    if { [string is double -strict $slew] && $slew > $::env(ECO_ENGINE_PIN_SLEW) } {
+      lappend slow_pins [list $pin $iterm]
+    }
+  }
+}
+# Each buffer goes ECO_ENGINE_PIN_REACH outside the engine's edge nearest
+# its pin, past the pin-side keep-out. Put at the pin itself, inside the
+# engine's outline, insert_buffer's legalisation took about a minute a cell
+# on run 20t's global routes.
+set reach [expr { round($::env(ECO_ENGINE_PIN_REACH) * $dbu) }]
+foreach item $slow_pins {
+  lassign $item pin iterm
+  set outline [[$iterm getInst] getBBox]
+  set box [$iterm getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  set edges [list [list [expr { $x - [$outline xMin] }] [expr { [$outline xMin] - $reach }] $y] \
+                  [list [expr { [$outline xMax] - $x }] [expr { [$outline xMax] + $reach }] $y] \
+                  [list [expr { $y - [$outline yMin] }] $x [expr { [$outline yMin] - $reach }]] \
+                  [list [expr { [$outline yMax] - $y }] $x [expr { [$outline yMax] + $reach }]]]
+  lassign [lindex [lsort -integer -index 0 $edges] 0] - x y
+  insert_buffer -buffer_cell $::env(ECO_ENGINE_PIN_CELL) -load_pins $pin \
+    -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+    -buffer_name eco_engine_pin -net_name eco_engine_pin_net
+  incr pin_buffers
+}
+puts "eco: $pin_buffers engine inputs over $::env(ECO_ENGINE_PIN_SLEW) ps at SS buffered beside their pins"
+
 # Repair slew, capacitance and fanout
 # On a routed database the resizer keeps the SPEF of each net that it leaves
 # alone and estimates the nets that it changes from their placement, here
@@ -146,6 +196,56 @@ set slew_before [sta::max_slew_violation_count]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 puts [format "eco: repair_design, %d pins over their slew limit before, %d after, %.1f min" \
   $slew_before [sta::max_slew_violation_count] [expr { ([clock seconds] - $started) / 60.0 }]]
+
+# Upsize the buffer that drives each pin still over its limit
+# The repair sizes a net that it leaves alone by its routed parasitics, but
+# fixes it by the estimate, which can read the net as fast enough: run 19t's
+# routed ECO left two inputs of the scan_en tree over the limit, on a 16-load
+# net of a BUFx4 over 110 um. Each such buffer goes three drive steps up, to at
+# most BUFx16f, in its own threshold voltage.
+set ladder {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f}
+with_output_to_variable text { report_check_types -max_slew -violators }
+set upsized {}
+set left {}
+foreach line [split $text \n] {
+  if { ![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name] } {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if { $pin eq "" } {
+    lappend left $name
+    continue
+  }
+  set driver ""
+  foreach candidate [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set driver [get_full_name [$candidate instance]]
+  }
+  if { $driver eq "" } {
+    lappend left $name
+    continue
+  }
+  if { [dict exists $upsized $driver] } {
+    continue
+  }
+  set master [get_property [get_cells $driver] ref_name]
+  if { ![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_([A-Z]+)$} $master -> size vt]
+       || [set step [lsearch $ladder $size]] < 0 } {
+    lappend left $name
+    continue
+  }
+  set bigger [lindex $ladder [expr { min($step + 3, [llength $ladder] - 1) }]]
+  if { $bigger eq $size } {
+    lappend left $name
+    continue
+  }
+  replace_cell [get_cells $driver] ${bigger}_ASAP7_75t_$vt
+  dict set upsized $driver "$master ${bigger}_ASAP7_75t_$vt"
+}
+dict for {name change} $upsized {
+  puts "eco: upsized $name, [join $change { to }]"
+}
+puts [format "eco: %d drivers upsized for slew, %d pins left over their limit, %d after" \
+  [dict size $upsized] [llength $left] [sta::max_slew_violation_count]]
 
 # Insert the chains beside their endpoints
 dict for {pin cells} $chains {
@@ -273,31 +373,9 @@ puts [format "eco: %d nets routed globally, %.1f min" [dict size $reroute] \
 
 # Route in detail and fill
 # A database from global routing goes on to detailed routing in the flow.
+# eco_route.tcl holds the clock trunk while the router works.
 if { $detailed } {
-  set report $::env(REPORTS_DIR)/${prefix}_drc.rpt
-  file delete -force $report
-  set arguments [list -output_drc $report -output_maze $results/maze.log -verbose 1 \
-    -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)]
-  append_env_var arguments dbProcessNode -db_process_node 1
-  append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-  append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-  log_cmd detailed_route {*}$arguments
-
-  # Count the router's violations in its own report
-  if { ![file exists $report] } {
-    error "eco: the router wrote no report $report"
-  }
-  set violations 0
-  set fh [open $report r]
-  while { [gets $fh line] >= 0 } {
-    if { [string match "violation type:*" [string trim $line]] } {
-      incr violations
-    }
-  }
-  close $fh
-  puts [format "eco: detailed routing left %d violations, %.1f min" $violations \
-    [expr { ([clock seconds] - $started) / 60.0 }]]
+  source $::env(PROJECT_ROOT)/flow/scripts/eco_route.tcl
 
   # Fill the rows again
   # Violations that the router leaves go on to finish, as they do from the
