@@ -342,7 +342,7 @@ top-route: top-grt | engine-route
 # cells and the routing stays. Otherwise the ECO's detailed routing also
 # routes the nets of the router's last markers again.
 TOP_ECO_INPUTS = $(FLOW_SCRIPTS)/eco_apply.tcl $(FLOW_SCRIPTS)/eco_extract.tcl \
-	$(FLOW_SCRIPTS)/eco_route.tcl $(TOP_TIMING_ECO_INPUTS)
+	$(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/eco_trunk.tcl $(TOP_TIMING_ECO_INPUTS)
 TOP_RESULTS = $(call results,marina_csum)
 TOP_ROUTE_MARKERS = $(FLOW_BUILD)/marina_csum/reports/asap7/marina_csum/base/5_route_drc.rpt
 TOP_ROUTED_ECO = ECO_PARASITICS=5_4_eco_routed.spef ECO_DATABASE=5_route_routed.odb \
@@ -426,10 +426,10 @@ early: engine-place top-synth
 ci:
 	$(MAKE) --no-print-directory model-test
 	$(MAKE) --no-print-directory function
-	$(MAKE) --no-print-directory check-final-cells-bad check-ir-flat-bad check-xprop-bad
+	$(MAKE) --no-print-directory check-final-cells-bad check-ir-flat-bad check-xprop-bad check-eco-trunk-bad
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory ci-early
-	@echo "ci: 12 passed, 0 failed"
+	@echo "ci: 13 passed, 0 failed"
 
 # Time and peak memory of each flow step of both levels, for runs/
 STAGE_TIMES ?= $(PROJECT_ROOT)/runs/stage_times.rst

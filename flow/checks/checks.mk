@@ -107,8 +107,10 @@ define refuse
 	@echo "$(1): refused as expected"
 endef
 
-.PHONY: check-bad-inputs check-flat-timing-bad check-clock-tree-bad check-clock-slew-bad check-final-cells-bad
-check-bad-inputs: check-final-cells-bad check-flat-timing-bad check-clock-tree-bad check-clock-slew-bad
+.PHONY: check-bad-inputs check-flat-timing-bad check-clock-tree-bad check-clock-slew-bad check-final-cells-bad \
+	check-eco-trunk-bad
+check-bad-inputs: check-final-cells-bad check-flat-timing-bad check-clock-tree-bad check-clock-slew-bad \
+	check-eco-trunk-bad
 
 check-flat-timing-bad: $(FLAT_INPUTS)
 	$(call refuse,$@,^FAIL  setup func slow,$(call flat,flat_timing.tcl,func,slow,$(CASES)/flat_timing_bad.sdc))
@@ -123,3 +125,8 @@ check-final-cells-bad:
 	@PLATFORM_DIR=$(ASAP7) FINAL_CELLS_BAD_DB=$(CHECK_BUILD)/final_cells_bad.odb \
 	  $(OPENROAD) $(CASES)/final_cells_bad.tcl
 	$(call refuse,$@,^FAIL  final_cells_bad SLVT share,FINAL_DBS=$(CHECK_BUILD)/final_cells_bad.odb $(OPENROAD) $(CHECKS)/final_cells.tcl)
+
+# The routed ECO's trunk check, given a held net whose wire changes
+check-eco-trunk-bad:
+	$(call refuse,$@,changed 1 held trunk nets: clock_trunk_test,\
+	  PLATFORM_DIR=$(ASAP7) PROJECT_ROOT=$(PROJECT_ROOT) $(OPENROAD) $(CASES)/eco_trunk_bad.tcl)
