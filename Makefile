@@ -426,10 +426,11 @@ early: engine-place top-synth
 ci:
 	$(MAKE) --no-print-directory model-test
 	$(MAKE) --no-print-directory function
-	$(MAKE) --no-print-directory check-final-cells-bad check-ir-flat-bad check-xprop-bad check-eco-trunk-bad
+	$(MAKE) --no-print-directory check-final-cells-bad check-ir-flat-bad check-xprop-bad check-eco-trunk-bad \
+	  check-eco-trunk-route
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory ci-early
-	@echo "ci: 13 passed, 0 failed"
+	@echo "ci: 14 passed, 0 failed"
 
 # Time and peak memory of each flow step of both levels, for runs/
 STAGE_TIMES ?= $(PROJECT_ROOT)/runs/stage_times.rst

@@ -130,3 +130,10 @@ check-final-cells-bad:
 check-eco-trunk-bad:
 	$(call refuse,$@,changed 1 held trunk nets: clock_trunk_test,\
 	  PLATFORM_DIR=$(ASAP7) PROJECT_ROOT=$(PROJECT_ROOT) $(OPENROAD) $(CASES)/eco_trunk_bad.tcl)
+
+# The routed ECO's trunk hold through a real detailed route of a small block
+.PHONY: check-eco-trunk-route
+check-eco-trunk-route:
+	@mkdir -p $(CHECK_BUILD)
+	PLATFORM_DIR=$(ASAP7) PROJECT_ROOT=$(PROJECT_ROOT) CHECK_BUILD=$(CHECK_BUILD) \
+	  $(OPENROAD) $(CASES)/eco_trunk_route/run.tcl

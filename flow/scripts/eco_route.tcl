@@ -7,21 +7,23 @@
 # The router rips up and routes again any net in a region that it works on.
 # In runs 18t and 19t it changed 6 and 10 of the clock trunk's nets, which
 # carry a non-default rule and are marked do not touch, and left one of them
-# open each time. For its run every trunk net is made special: its wire is
-# copied into special wires, which the router reads as fixed shapes and does
-# not write back. The router still reads a special net's global route guides
-# and stops when they reach no pin (DRT-0218), so the held nets' guides are
-# removed; they keep their wires, and no later step reads their guides. The
-# special wires are removed afterwards, and each trunk wire is compared with
-# its state before the router; a changed wire stops the ECO.
+# open each time. For its run each trunk net's shapes are copied into a
+# special net, which the router reads as fixed shapes and does not write
+# back, and the trunk net is emptied (eco_trunk.tcl). Afterwards each trunk
+# net gets its pins and wire back, and is compared with its state before the
+# router; a changed wire stops the ECO. Its global route guides are not
+# restored; no later step reads them.
 
 source $::env(PROJECT_ROOT)/flow/scripts/eco_trunk.tcl
 
 set trunk_nets [eco_trunk_nets $block $reroute]
 set trunk_states [lmap net $trunk_nets { eco_wire_shapes $net }]
+set trunk_holds {}
 set trunk_shapes 0
 foreach net $trunk_nets state $trunk_states {
-  incr trunk_shapes [eco_hold_net $net $state]
+  set record [eco_hold_net $net $state]
+  lappend trunk_holds $record
+  incr trunk_shapes [dict get $record shapes]
 }
 puts "eco: [llength $trunk_nets] clock trunk nets held as special wires, $trunk_shapes shapes"
 
@@ -35,7 +37,7 @@ append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 log_cmd detailed_route {*}$arguments
 
-eco_check_trunk $trunk_nets $trunk_states
+eco_check_trunk $trunk_holds $trunk_states
 
 # Count the router's violations in its own report
 if { ![file exists $report] } {

@@ -57,14 +57,30 @@ proc eco_wire_shapes { net } {
   return $shapes
 }
 
-# Copy a net's wire into special wires, shape by shape
-# Segments keep their drawn rectangle (ends cut square, since the rectangle
-# already holds the extension); vias keep their origin.
+# Hold a net: its shapes go to a special net of their own, and the net
+# itself is emptied for the router's run
+# The router reads a special net's wires as fixed shapes and writes nothing
+# back to it. A special net with instance pins stops the router's writer
+# (a segmentation fault in dbITerm::setAccessPoint on run 19t's routed top),
+# and a special net's guides that reach no pin stop its reader (DRT-0218). So
+# the shapes go to a new special net without pins (segments keep their drawn
+# rectangle, vias their origin), and the held net gives up its pins, its
+# wire (detached, kept whole) and its guides until it is released. Pins left
+# without a net are obstructions to the router, as the special shapes over
+# them are fixed.
 proc eco_hold_net { net shapes } {
   if { [llength $shapes] == 0 } {
     error "eco: trunk net [$net getName] gave no shapes to hold"
   }
-  set swire [odb::dbSWire_create $net ROUTED]
+  set block [$net getBlock]
+  set name "eco_trunk_hold_[$net getName]"
+  if { [$block findNet $name] ne "NULL" } {
+    error "eco: $name is taken"
+  }
+  set hold [odb::dbNet_create $block $name]
+  $hold setSpecial
+  $hold setSigType [$net getSigType]
+  set swire [odb::dbSWire_create $hold ROUTED]
   foreach shape $shapes {
     if { [lindex $shape 0] eq "via" } {
       lassign $shape - via x y
@@ -74,20 +90,67 @@ proc eco_hold_net { net shapes } {
       odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 STRIPE
     }
   }
+  set iterms [$net getITerms]
+  set bterms [$net getBTerms]
+  set touched {}
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    if { [$inst isDoNotTouch] } {
+      $inst setDoNotTouch 0
+      lappend touched $inst
+    }
+  }
+  set untouch [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+  foreach bterm $bterms {
+    $bterm disconnect
+  }
+  set wire [$net getWire]
+  $wire detach
   foreach guide [$net getGuides] {
     odb::dbGuide_destroy $guide
   }
-  $net setSpecial
-  return [llength $shapes]
+  return [dict create net $net hold $hold iterms $iterms bterms $bterms wire $wire \
+    touched $touched untouch $untouch shapes [llength $shapes]]
 }
 
-# Release the held nets and check that their wires did not change
-proc eco_release_nets { nets states } {
+# Release the held nets: pins, wire and marks back, the special nets gone
+# Every pin is connected before any mark goes back, since the nets share
+# instances. Returns the nets whose wire is not the one held.
+proc eco_release_nets { holds states } {
   set changed {}
-  foreach net $nets state $states {
-    $net destroySWires
-    $net clearSpecial
-    if { [eco_wire_shapes $net] ne $state } {
+  foreach record $holds {
+    set net [dict get $record net]
+    set routed [$net getWire]
+    if { $routed ne "NULL" } {
+      if { [eco_wire_shapes $net] ne {} } {
+        lappend changed [$net getName]
+      }
+      odb::dbWire_destroy $routed
+    }
+    [dict get $record wire] attach $net
+    foreach iterm [dict get $record iterms] {
+      $iterm connect $net
+    }
+    foreach bterm [dict get $record bterms] {
+      $bterm connect $net
+    }
+  }
+  foreach record $holds {
+    if { [dict get $record untouch] } {
+      [dict get $record net] setDoNotTouch 1
+    }
+    foreach inst [dict get $record touched] {
+      $inst setDoNotTouch 1
+    }
+    odb::dbNet_destroy [dict get $record hold]
+  }
+  foreach record $holds state $states {
+    set net [dict get $record net]
+    if { [eco_wire_shapes $net] ne $state && [lsearch -exact $changed [$net getName]] < 0 } {
       lappend changed [$net getName]
     }
   }
@@ -95,10 +158,10 @@ proc eco_release_nets { nets states } {
 }
 
 # Release the held nets, and stop if any wire changed
-proc eco_check_trunk { nets states } {
-  set changed [eco_release_nets $nets $states]
+proc eco_check_trunk { holds states } {
+  set changed [eco_release_nets $holds $states]
   if { [llength $changed] > 0 } {
     error "eco: detailed routing changed [llength $changed] held trunk nets: [join $changed {, }]"
   }
-  puts "eco: [llength $nets] clock trunk nets released, their wires unchanged"
+  puts "eco: [llength $holds] clock trunk nets released, their wires unchanged"
 }

@@ -3,8 +3,8 @@
 # Builds a small block with one clock net between two buffers, routed on M2
 # and M3 through a via, marked do not touch. The net is held as eco_route.tcl
 # holds the trunk; first it is released unchanged, which must pass, then it
-# is held again and its wire is cut short before the release, which must stop
-# with the trunk check's error.
+# is held again and given a shorter wire while held, as a router that routed
+# it again would, which must stop the release with the trunk check's error.
 
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -61,14 +61,17 @@ if { [llength $nets] != 1 } {
   error "eco-trunk-bad: [llength $nets] nets found to hold, 1 expected"
 }
 set states [lmap held $nets { eco_wire_shapes $held }]
-puts "eco-trunk-bad: [eco_hold_net $net [lindex $states 0]] shapes held, special [$net isSpecial]"
-eco_check_trunk $nets $states
-if { [$net isSpecial] || [llength [$net getSWires]] > 0 } {
-  error "eco-trunk-bad: the released net is still special"
+set holds [list [eco_hold_net $net [lindex $states 0]]]
+puts "eco-trunk-bad: [dict get [lindex $holds 0] shapes] shapes held,\
+  [llength [$net getITerms]] pins left on the held net"
+eco_check_trunk $holds $states
+if { [$net isSpecial] || [llength [$net getITerms]] != 2 || ![$net isDoNotTouch]
+     || [$block findNet eco_trunk_hold_clock_trunk_test] ne "NULL" } {
+  error "eco-trunk-bad: the released net is not as it was"
 }
 
-# Held again, its wire cut short while held: must fail
-eco_hold_net $net [lindex $states 0]
+# Held again, and routed again while held: must fail
+set holds [list [eco_hold_net $net [lindex $states 0]]]
 draw_wire $net $tech 4000
-eco_check_trunk $nets $states
+eco_check_trunk $holds $states
 puts "eco-trunk-bad: the changed wire passed"

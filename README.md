@@ -78,7 +78,7 @@ Closed:
   corners, crossings, coverage, macros, gate-level simulation, power, mutants, IR, routing,
   exceptions, clocks, constraints, SDC and LVS pass; `clk` and `clk_lite` insertion
   and skew and the engine tree pass `check-clock-tree`; flat IR passes `check-ir-flat` (2.764%).
-- CI (`make ci`, 13 steps): the model tests, the function checks of both levels, the own checks'
+- CI (`make ci`, 14 steps): the model tests, the function checks of both levels, the own checks'
   bad inputs, the engine through placement with its placed and floorplan checks, and
   `signoff run --early` at both levels. `.ci/run` passed in 1,734 s (29 minutes) on a clean
   clone at commit 3792b11 on the build machine, with nothing else running, over the 20-minute
