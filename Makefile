@@ -268,7 +268,7 @@ TOP_FINISH_INPUTS = $(PROJECT_ROOT)/flow/marina_csum/route.mk \
 	$(PROJECT_ROOT)/flow/marina_csum/routing.mk \
 	$(FLOW_SCRIPTS)/final_pre.tcl
 
-.PHONY: top-stitch top-cts top-grt top-route top-eco top-finish
+.PHONY: top-stitch top-cts top-grt top-route top-eco top-eco-last top-finish
 top-stitch: top-place
 	$(call stage,marina_csum,stitch,$(TOP_STITCH_INPUTS),place,$(call results,marina_csum)/3_place.odb,\
 	  $(call orfs_top_late,run,RUN_SCRIPT=$(FLOW_SCRIPTS)/prepare_cts.tcl RUN_LOG_NAME_STEM=3_7_prepare_cts))
@@ -367,9 +367,30 @@ top-eco: top-route engine-abstract
 	  $(call eco_reports,5_4_eco,$(TOP_ROUTED_ECO) ECO_DATABASE=5_route.odb ECO_PARASITICS=5_4_eco_final.spef) && \
 	  rm -f $(TOP_RESULTS)/5_4_eco_routed.spef $(TOP_RESULTS)/5_4_eco_final.spef)
 
+# The routed ECO's leftovers: a buffer halfway along each wire still over
+# its slew limit, and the cell under each short of its router one row up
+# (eco_last.tcl). The ECO's database is kept as 5_4_eco.odb, copied again
+# whenever the ECO stage has run again, so that this stage always starts
+# from it.
+TOP_LAST_INPUTS = $(FLOW_SCRIPTS)/eco_last.tcl $(FLOW_SCRIPTS)/eco_route.tcl \
+	$(FLOW_SCRIPTS)/eco_trunk.tcl $(FLOW_SCRIPTS)/eco_extract.tcl
+TOP_ECO_MARKERS = $(FLOW_BUILD)/marina_csum/reports/asap7/marina_csum/base/5_4_eco_drc.rpt
+top-eco-last: top-eco engine-abstract
+	$(call stage,marina_csum,last,$(TOP_LAST_INPUTS),eco,$(TOP_RESULTS)/5_route.odb,\
+	  eco_hash=$$(cat $(call stamp,marina_csum,eco)) && \
+	  if [ "$$(cat $(TOP_RESULTS)/5_4_eco.stamp 2>/dev/null)" != "$$eco_hash" ]; then \
+	    cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_4_eco.odb && echo $$eco_hash > $(TOP_RESULTS)/5_4_eco.stamp; \
+	  fi && \
+	  $(call eco_run,eco_extract,5_5_eco_extract_in,ECO_DATABASE=5_4_eco.odb ECO_SPEF=5_5_eco_in.spef) && \
+	  $(call eco_run,eco_last,5_5_eco_last,ECO_PREFIX=5_5_eco ECO_DATABASE=5_4_eco.odb ECO_SWAPS= \
+	    ECO_PARASITICS=5_5_eco_in.spef ECO_OUTPUT=5_route.odb ECO_ROUTE_MARKERS=$(TOP_ECO_MARKERS)) && \
+	  $(call eco_run,eco_extract,5_5_eco_extract,ECO_DATABASE=5_route.odb ECO_SPEF=5_5_eco.spef) && \
+	  $(call eco_reports,5_5_eco,$(TOP_ROUTED_ECO) ECO_DATABASE=5_route.odb ECO_PARASITICS=5_5_eco.spef) && \
+	  rm -f $(TOP_RESULTS)/5_5_eco_in.spef $(TOP_RESULTS)/5_5_eco.spef)
+
 # The merged GDS needs the routed engine
-top-finish: top-eco engine-abstract
-	$(call stage,marina_csum,finish,$(TOP_FINISH_INPUTS),eco,$(call results,marina_csum)/6_final.gds,\
+top-finish: top-eco-last engine-abstract
+	$(call stage,marina_csum,finish,$(TOP_FINISH_INPUTS),last,$(call results,marina_csum)/6_final.gds,\
 	  $(call orfs_routing,marina_csum,do-finish do-gds))
 
 # Hold the placed engine, and the top where it is placed, to the floorplan
