@@ -14,8 +14,9 @@ the engine (runs 13 and 15), and 29 of 30 and 19 of 20 at the top (at commit 620
 engine's modules left to their own level. The floorplan check (utilization, pin sides, macro orientation,
 channels and scan flops) passes on both placed levels.
 
-Run 16 routed the engine to zero violations and signed it off. Run 19t routed the top to zero
-router markers, and its layout passes LVS; the top's layout figures below come from it. Where a
+Run 16 routed the engine to zero violations and signed it off. Run 20t rebuilt the top from its
+scan stitching and passes every timing item of sign-off after its routed ECO (sign-off run 20e),
+with one M2 short left; the top's layout figures below come from it. Where a
 target is still missed, the row says so, and the miss stands in the project's list of open sign-off items.
 
 .. list-table::
@@ -101,10 +102,11 @@ target is still missed, the row says so, and the miss stands in the project's li
      - serious
      - 240 ps to the engine pins, 300 ps inside the engine, 55 ps for derate and view error. The
        engine tree uses clock-wire RC for M5 and large buffers.
-     - ``check-clock-tree`` on run 19t's routed top and run 16's routed engine: 245.1 ps to
-       ``u_engine_0``'s pin (limit 240, missed), 235.5 ps inside the engine (limit 300),
-       489.6 ps on ``clk`` (limit 595) and 493.0 ps on ``clk_lite`` (limit 710); skew 89.2 ps on
-       ``clk`` and 10.8 ps on ``clk_lite`` (limit 100, both met)
+     - ``check-clock-tree`` on run 20t's routed top and run 16's routed engine: 244.0 ps to
+       ``u_engine_0``'s pin (limit 240, missed; 240.4 to 244.0 ps at the four engines),
+       235.4 ps inside the engine (limit 300), 487.1 ps on ``clk`` (limit 595) and 495.1 ps on
+       ``clk_lite`` (limit 710); skew 87.5 ps on ``clk`` and 11.7 ps on ``clk_lite`` (limit 100,
+       both met)
    * - DR-11
      - One source point per bump at about 1.4 W/mm2 over an engine gives 2.4% at the top against a
        1.8% share, and 2.6% flat against 2.4%.
@@ -114,8 +116,8 @@ target is still missed, the row says so, and the miss stands in the project's li
      - Sign-off IR with the virus activity and the stated macro powers. Run 16's engine drops
        0.28% (share 0.4%), and run 17t's top 1.95% on VDD and 2.13% on VSS (share 2.0%, missed
        on VSS at ``u_engine_0``). Run 18t's top, with M7 pairs twice as dense, missed by far on
-       VSS (65.9%) at one row beside ``u_engine_3``'s pin halo whose rail crossed no strap. Run
-       19t's top, whose M5 straps reach that row, drops 1.64% on VDD and 1.93% on VSS (met).
+       VSS (65.9%) at one row beside ``u_engine_3``'s pin halo whose rail crossed no strap. Runs
+       19t and 20t, whose M5 straps reach that row, drop 1.64% on VDD and 1.93% on VSS (met).
    * - DR-12
      - A checksum whose folded sum is 0xFFFF is inserted as 0x0000, which a UDP receiver takes as
        no checksum.
@@ -151,8 +153,8 @@ target is still missed, the row says so, and the miss stands in the project's li
        with 72 gates.
      - minor
      - Clock gates sit at the taps and every gated net is listed. Skew is shared 40, 40 and 20 ps.
-     - ``check-clock-tree`` on run 19t: 89.2 ps of ``clk`` skew (met; 134.9 ps in run 17t
-       before every root chain lost two cells), and 10.8 ps on ``clk_lite`` (163.7 ps in run 18t,
+     - ``check-clock-tree`` on run 20t: 87.5 ps of ``clk`` skew (met; 134.9 ps in run 17t
+       before every root chain lost two cells), and 11.7 ps on ``clk_lite`` (163.7 ps in run 18t,
        before its outlying registers were gathered).
        The divider's toggle register stays out of the ``clk`` group.
    * - DR-18
@@ -197,10 +199,10 @@ target is still missed, the row says so, and the miss stands in the project's li
      - serious
      - Mode shift holds only ``scan_mode`` by case analysis. ``scan_en`` is free, so shift and
        capture are both timed.
-     - Sign-off hold checks in mode shift at SS and FF. Run 19t's top passes at SS in mode
-       shift and misses by 6.8 ps at FF at two transmit ingress entry registers behind
-       ``tx_axis_tdata[347]`` (run 18t: 56.3 ps at 12 AXI4-Lite address registers);
-       ``check-flat-timing`` passes at FF in mode shift (+5.6 ps)
+     - Sign-off hold checks in mode shift at SS and FF. Run 20t's top passes in mode shift
+       at SS and FF after its routed ECO (sign-off run 20e; run 19t missed by 6.8 ps at FF at two
+       transmit ingress entry registers, run 18t by 56.3 ps at 12 AXI4-Lite address registers);
+       ``check-flat-timing`` passes at FF in mode shift (+5.9 ps)
    * - R2-6
      - A segment closes one PDU and opens a short one that ends in the same frame. It finishes two
        digests, and with two entries reserved the second digest word has no place.

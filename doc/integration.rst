@@ -7,13 +7,12 @@ place the block in a chip. It gives the views that you receive and how to read t
 chip must provide at the block's edge: clocks, resets, port timing, test access and power.
 
 The design is **not signed off**. The engine is signed off in run 16 (sign-off runs 16g and
-19e). The top was rebuilt and routed to zero router markers in run 19t, and its sign-off run 19c
-passes every check but hold at FF, by 6.8 ps at two transmit ingress entry registers, and slew on
-three pins, and its DRC deck finds 10 width markers on the clock trunk's double-width M6 and M7
-wires. The views come from the routed databases that the flow leaves, run 16's engine
-and run 19t's top (the routing stage's database with the routed ECO's setup swaps), where
-``make handoff`` was run again; figures below that name run 13, 14, 17t or 18t come from earlier
-layouts and were not measured again. Every open item is listed in the section Known misses and
+19e). The top was rebuilt from its scan stitching in run 20t, and its sign-off run 20e passes
+every timing item in both modes at every corner, but fails on one M2 short (routing and LVS) and
+on two pins over the slew limit. The views come from the routed databases that the flow leaves,
+run 16's engine and run 20t's top after its routed ECO, where ``make handoff`` was run again;
+figures below that name run 13, 14, 17t, 18t or 19t come from earlier layouts and were not
+measured again. Every open item is listed in the section Known misses and
 weaknesses. The views are fit for floorplanning, timing budgets and early integration, not for
 tape-out.
 
@@ -184,8 +183,8 @@ each read flat at one corner. The SDC's reference register
 ``u_rx_ingress/g_entry[0].data_q[509]$_DFF_P_`` took its ``clk`` 489.5 to 566.6 ps after the pin at
 SS and 358.6 to 415.1 ps at FF (early and late, with the 5% derates), within 4 ps of the mean at
 both corners. The specification allows at most 595 ps of insertion through both levels on ``clk``
-and 100 ps of skew (Marina-CSUM specification, section Clock tree). Run 19t measured 489.6 ps and
-89.2 ps on ``clk`` (``check-clock-tree``), and 493.0 ps and 10.8 ps on ``clk_lite``. Run 17t's
+and 100 ps of skew (Marina-CSUM specification, section Clock tree). Run 20t measured 487.1 ps and
+87.5 ps on ``clk`` (``check-clock-tree``), and 495.1 ps and 11.7 ps on ``clk_lite``. Run 17t's
 mean register arrival at the top was 443.3 ps at SS and 302.7 ps at FF in sign-off; later runs'
 were not read out.
 
@@ -203,8 +202,9 @@ drives it, because the AXI4-Lite budgets count from that pin. Each rising edge o
 In run 14 it left the block 644.4 to 741.1 ps after ``clk`` entered at SS, and 419.9 to 483.3 ps
 at FF. Between the midpoints it lags the reference register's ``clk`` by 165 ps at SS and 65 ps
 at FF. Since run 19t the pin's buffer stands beside the pin and takes the divided clock from the
-mux through trunk buffers of its own, no longer from a branch of ``clk_lite``'s tree; run 19t's
-delays at the pin were not read out, and its AXI4-Lite port timing passes sign-off. The divider's phase
+mux through trunk buffers of its own, no longer from a branch of ``clk_lite``'s tree; the
+delays at the pin of runs 19t and 20t were not read out, and their AXI4-Lite port timing passes
+sign-off. The divider's phase
 is set when it is cleared in a joint reset (see Resets), and ``s_axil_aclk`` rests at 0 while both
 resets are low. A reset of one domain alone never stops it or moves its phase.
 
@@ -351,7 +351,7 @@ Source points       5 along each strap under a pad, 435 on ``VDD`` and 480 on ``
 Each bump must cover at least one M9 strap of its own rail. If your bump array differs in pitch,
 pad size or position, the block's drop must be analysed again.
 
-At the power-virus activity the block draws 280.5 mW (run 19t), of which each engine draws
+At the power-virus activity the block draws 280.8 mW (run 20t), of which each engine draws
 50.2 mW (run 16). The static IR drop must be at most 3% per rail at 1.25 times the virus current,
 which is 2.4% at the virus current, shared as follows (Marina-CSUM specification, section Power
 grid and IR drop).
@@ -360,8 +360,8 @@ grid and IR drop).
 Part                                            Budget    Measured                                      Run
 ==============================================  ========  ============================================  ======
 Engine, from the top's M7 landings              0.4%      0.25% on ``VDD``, 0.28% on ``VSS``            16
-Top, from the bumps to each engine's pins       2.0%      1.64% on ``VDD``, 1.93% on ``VSS``            19t
-Flat, at 1.25 times the virus current           3.0%      2.764% at ``u_engine_0`` on ``VSS``           16, 19t
+Top, from the bumps to each engine's pins       2.0%      1.64% on ``VDD``, 1.93% on ``VSS``            20t
+Flat, at 1.25 times the virus current           3.0%      2.764% at ``u_engine_0`` on ``VSS``           16, 20t
 ==============================================  ========  ============================================  ======
 
 The 3% is counted from the bumps, and the block takes all of it, so none is left to the chip.
@@ -372,7 +372,7 @@ Known misses and weaknesses
 ---------------------------
 
 The design is not signed off. The engine's full sign-off passes (runs 16g and 19e). The top's
-sign-off of run 19t (run 19c) fails on the items below. Each item is in the project's list of
+sign-off of run 20t (run 20e) fails on the items below. Each item is in the project's list of
 open sign-off items or in the open list of the Marina-CSUM README (section What is closed and what
 is open), with the run that measured it.
 
@@ -382,21 +382,18 @@ is open), with the run that measured it.
    * - Area
      - Miss
      - Run
-   * - Hold, top
-     - -6.8 ps at FF in mode shift and -5.8 ps in mode func from ``tx_axis_tdata[347]`` into two transmit ingress entry registers
-     - 19t
+   * - Routing and LVS, top
+     - One M2 short at (290.73, 121.11) um at the input of the buffer ``u_crossbar/wire14373``, left by both routers
+     - 20t
    * - Setup, flat
-     - -27.9 ps at SS from the AXI4-Lite seed registers into ``u_engine_2``'s context; the top's sign-off, timed by the engine's Liberty view, passes
-     - 19t
+     - -25.0 ps at SS from a crossbar register into ``u_engine_3``'s ingest over a long wire to the engine pin; the top's sign-off, timed by the engine's Liberty view, passes
+     - 20t
    * - Clock trunk
-     - 245.1 ps from the clock pin to ``u_engine_0``'s clock pin against 240
-     - 19t
+     - 244.0 ps from the clock pin to ``u_engine_0``'s clock pin against 240 (240.4 to 244.0 ps at the four engines)
+     - 20t
    * - Slew
-     - 3 top pins over 0.32 ns at SS, the worst 0.341 ns
-     - 19t
-   * - DRC
-     - 4 ``M6.W.3`` and 6 ``M7.W.3`` markers on wires of twice the minimum width, which the clock trunk's rule draws
-     - 19t
+     - 2 top pins over 0.32 ns at SS, 0.762 and 0.379 ns, on long wires from ``scan_en`` tree leaves to engine-input buffers
+     - 20t
    * - Performance
      - Back-to-back 64-byte frames of one context retire about one every 12 cycles
      - RTL
