@@ -304,3 +304,21 @@ run, on 8 threads beside sign-off run 20e:
 The routed ECO's own router had written 817 new wires of the kind that stops the router, so
 each run of the router on a routed database routes several hundred nets again, and its first
 iteration covers the whole die (40 minutes here on 8 threads, 23 on 14).
+
+The stage then routed to zero:
+
+.. code-block:: text
+
+   iteration  0      1    2    3   4   5   6
+   markers    3,331  226  103  15  14  14  0
+
+   eco: 44 clock trunk nets released, their wires unchanged
+   eco: detailed routing left 0 violations, 92.1 min
+   eco: 5_route.odb setup at slow in mode func, worst 5.1 ps, 0 endpoints failing, 0 pins over their slew limit
+   eco: 5_route.odb hold at fast in mode func, worst 4.2 ps, 0 endpoints failing
+   eco: 5_route.odb hold at fast in mode shift, worst 5.1 ps, 0 endpoints failing
+   eco: 5_route.odb hold at slow in mode func, worst 19.8 ps, 0 endpoints failing
+
+The router ran 85.3 minutes on 8 threads at a peak of 21.7 GB. Moving ``wire14373`` one row
+cleared the short that had held through 33 iterations of two routers, and the two halfway
+buffers cleared both slew pins in the stage's own timing (SS, extracted routes).
