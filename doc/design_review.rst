@@ -15,8 +15,8 @@ engine's modules left to their own level. The floorplan check (utilization, pin 
 channels and scan flops) passes on both placed levels.
 
 Run 16 routed the engine to zero violations and signed it off. Run 20t rebuilt the top from its
-scan stitching and passes every timing item of sign-off after its routed ECO (sign-off run 20e),
-with one M2 short left; the top's layout figures below come from it. Where a
+scan stitching, routed it to zero violations after its ECO stages, and signed it off (sign-off
+run 20p, SIGNOFF PASS); the top's layout figures below come from it. Where a
 target is still missed, the row says so, and the miss stands in the project's list of open sign-off items.
 
 .. list-table::
@@ -200,7 +200,7 @@ target is still missed, the row says so, and the miss stands in the project's li
      - Mode shift holds only ``scan_mode`` by case analysis. ``scan_en`` is free, so shift and
        capture are both timed.
      - Sign-off hold checks in mode shift at SS and FF. Run 20t's top passes in mode shift
-       at SS and FF after its routed ECO (sign-off run 20e; run 19t missed by 6.8 ps at FF at two
+       at SS and FF after its routed ECO (sign-off runs 20e and 20p; run 19t missed by 6.8 ps at FF at two
        transmit ingress entry registers, run 18t by 56.3 ps at 12 AXI4-Lite address registers);
        ``check-flat-timing`` passes at FF in mode shift (+5.9 ps)
    * - R2-6

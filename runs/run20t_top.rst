@@ -322,3 +322,80 @@ The stage then routed to zero:
 The router ran 85.3 minutes on 8 threads at a peak of 21.7 GB. Moving ``wire14373`` one row
 cleared the short that had held through 33 iterations of two routers, and the two halfway
 buffers cleared both slew pins in the stage's own timing (SS, extracted routes).
+
+Sign-off run 20p: SIGNOFF PASS
+------------------------------
+
+``make top-finish`` on the stage's database. A first sign-off (run 20l, 14 jobs) passed
+electrical and slack but failed electrical on the pending slew row, under which nothing failed
+any more; it was stopped, the row removed (commit ec1577a), and the whole run started again on
+that configuration, 14 jobs, about 50 minutes:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 276 s
+   PASS  slack        36 of 36 items passed, 278 s
+   PASS  ir           2 of 2 items passed, 1177 s   (VDD 1.6383 %, VSS 1.9326 %, at most 2)
+   PASS  routing      6 of 6 items passed, 1331 s   (0 opens of 57494 nets, 0 violations, 0 shorts)
+   PASS  lvs          7 of 7 items passed, 1409 s
+   PASS  clocks       13 of 13 items passed, 1448 s
+   PASS  drc          3 of 3 items passed, 2972 s   (331 of 1,653 windows)
+   PASS  lock, size, placement, structure, design, crossings, grid, equiv, bench, coverage, rtl,
+         macros, parasitics, corners, gatesim, power, mutants, exceptions, constrained, sdc,
+         levels, goals, record
+   figures: ... setup_slack_ns=0.005087 hold_slack_ns=0.004179 power_mw=280.78 wire_length_um=1.133e+06 ...
+   SIGNOFF PASS marina_csum: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Setup passes by 5.1 ps at SS (``u_crossbar/g_port[1].spine_q[104]`` to
+``u_engine_2/in_desc[104]``), hold by 4.2 ps at FF and 19.8 ps at SS.
+
+Own checks on the final layout with run 16's engine:
+
+.. code-block:: text
+
+   FAIL  setup func slow: worst slack -24.9 ps, TNS -55.1 ps
+   PASS  hold: 20.2 ps (func) and 19.2 ps (shift) at SS, 5.9 ps at FF
+   PASS  clk insertion 487.1 ps, skew 87.5 ps; clk_lite insertion 495.1 ps, skew 11.7 ps
+   FAIL  top to engine clock pin: 244.0 ps at u_engine_0/clk, at most 240
+   PASS  engine tree: 235.4 ps, at most 300
+   PASS  SLVT share: 3.79% of 55,844 top cells, 2.87% of 260,764 with the engines
+   PASS  flat IR drop: 2.764% on VSS at u_engine_0 at 1.25 x, at most 3.0
+
+The flat setup miss is the path of run 20e (above). Sign-off times the engines by their Liberty
+views, which ignore the slew at their pins, so the top passes sign-off where the flat netlist
+misses; the miss stays on the pending list with the trunk's 4 ps. ``make handoff`` ran on the
+layout of run 20e, before the last ECO stage; ``make handoff-check`` was not run on run 20t.
+
+Results against run 19t
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run 19t (sign-off run 19c)
+     - Run 20t (sign-off run 20p)
+   * - Sign-off
+     - FAIL: drc; open: slack, electrical
+     - SIGNOFF PASS, 30 checks
+   * - Hold at FF
+     - -6.8 ps
+     - +4.2 ps
+   * - Setup at SS
+     - passes (routing stage's database with swaps)
+     - +5.1 ps
+   * - Slew pins over 0.32 ns
+     - 3
+     - 0
+   * - DRC width markers on the trunk
+     - 10
+     - 0
+   * - Trunk nets changed by the routed ECO's router
+     - 10 of 52, one left open
+     - 0 of 44 (held)
+   * - Flat setup at SS
+     - -27.9 ps
+     - -24.9 ps
+   * - Trunk to ``u_engine_0``
+     - 245.1 ps
+     - 244.0 ps

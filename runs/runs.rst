@@ -303,13 +303,13 @@ corners. Runs used 8 threads for the engine and 4 to 8 for the top, and trials 4
      - run19t_top.rst
    * - 20t
      - ``marina_csum``
-     - rebuilt from scan stitching on run 19t's placement: trunk rule three times the minimum width on M6 and M7, slow engine inputs buffered beside their pins, slew upsizing ladder; routing stage left 1 short in 16 iterations; routed ECO with the trunk held and the router's window nets routed again (second run; the first stopped on DRT-1231)
-     - +5.0 at SS (sign-off run 20e); -16.5 on the routed database before the ECO
-     - 0 (sign-off run 20e)
-     - +4.2 at FF (sign-off run 20e); 6,813 ECO buffers at global routing
+     - rebuilt from scan stitching on run 19t's placement: trunk rule three times the minimum width on M6 and M7, slow engine inputs buffered beside their pins, slew upsizing ladder; routing stage left 1 short in 16 iterations; routed ECO with the trunk held and the router's window nets routed again (second run; the first stopped on DRT-1231); ``top-eco-last`` buffered 2 long wires and moved 1 cell, routed to zero; sign-off run 20p: SIGNOFF PASS
+     - +5.1 at SS (sign-off run 20p); -16.5 on the routed database before the ECO
+     - 0 (sign-off run 20p)
+     - +4.2 at FF (sign-off run 20p); 6,813 ECO buffers at global routing
      - 0
-     - 1 M2 short (router and sign-off); deck: judged rules pass (331 of 1,653 windows)
-     - 55,842 logic cells (``check-final-cells``)
+     - 0 router markers after ``top-eco-last``; deck passes (331 of 1,653 windows)
+     - 55,844 logic cells (``check-final-cells``)
      - run20t_top.rst
    * - 15t, trial
      - ``marina_csum``

@@ -27,15 +27,15 @@ marina_csum,bench_single_context_64_bytes_per_cycle,5.33
 marina_csum,bench_virus_context_access_rate,0.5
 marina_csum,bench_virus_reorder_access_rate,1
 marina_csum,bench_virus_staging_access_rate,0.5
-marina_csum,cell_area_um2,8163.79
+marina_csum,cell_area_um2,8317.03
 marina_csum,core_area_um2,160560
 marina_csum,die_area_um2,162400
 marina_csum,excepted_endpoints,41
 marina_csum,exceptions,6
-marina_csum,hold_slack_ns,-0.006794
+marina_csum,hold_slack_ns,0.004179
 marina_csum,period_ns,0.941
 marina_csum,power_mw,279.867
-marina_csum,setup_slack_ns,0.013916
+marina_csum,setup_slack_ns,0.005087
 marina_csum,synth_cells,26068
 marina_csum,timed_endpoints,48961
 marina_csum,wire_length_um,1.11671e+06

@@ -11,41 +11,39 @@ with 24 SRAM macros in all.
 
 ![marina_csum after routing, run 20t, cells coloured by unit](runs/marina_csum_routed.png)
 
-The design is **not signed off**: the engine is, the top is not. The engine (run 16) is routed to
-zero violations, and its full sign-off, run again on the current RTL as run 19e, reads
-**SIGNOFF PASS csum_engine** (29 checks passed, 5 not applicable). The top (run 20t) was rebuilt
-from its scan stitching with three flow changes, and its routed-top ECO now holds the clock trunk
-through its detailed routing. Its sign-off run 20e fails on two things: one M2 short that both
-the routing stage and the ECO's router left at the same cell pin (routing and LVS), and two pins
-over the slew limit (0.762 and 0.379 ns against 0.32 ns) on long wires from `scan_en` tree
-leaves to engine-input buffers. Setup (+5.0 ps), hold (+4.2 ps at FF), output hold, the
-AXI4-Lite port timing, the clocks check, the DRC deck's judged rules, parasitics and IR (1.93%
-on VSS and 1.64% on VDD against 2.0%) pass; its `slack` and `drc` items failed only on pending
-rows that nothing fails under any more, and those rows are removed. A scripted stage for the two
-leftovers (`make top-eco-last`) was written after that run; see "What is closed and what is
-open". RTL freeze stands at commit 3d0cc92, with three later changes for reasons from reports
-(commits 7308618, ceb062a and 8d5b13c) and assertions for two mutant survivors.
+Both levels read **SIGNOFF PASS** from the project's sign-off command: the engine (run 16,
+sign-off run 19e, 29 checks passed) and the top (run 20t, sign-off run 20p, 30 checks passed,
+on the configuration of commit ec1577a). The design is not closed, and no release has been run:
+two of the project's own checks miss at the top. Flat timing through the hierarchy misses setup by
+24.9 ps at SS on a crossbar path into `u_engine_3` over a long wire to the engine's pin, which
+the engine's Liberty view, and so the top's sign-off, does not see; and the clock trunk reaches
+`u_engine_0`'s pin at 244.0 ps against 240. Run 20t was rebuilt from scan stitching with three
+flow changes; its routed ECO now holds the clock trunk through detailed routing, and a last ECO
+stage (`make top-eco-last`) buffered two long wires and moved the one cell that kept a short
+through both routers. RTL freeze stands at commit 3d0cc92, with three later changes for reasons
+from reports (commits 7308618, ceb062a and 8d5b13c) and assertions for two mutant survivors.
 
 ## Targets and measured results
 
 The engine's figures come from run 16 (flow at commit 5eb9775, ECO at c3d7a71), signed off again
 as run 19e on the configuration of commit 79d0b38. The top's come from run 20t (RTL at commit
 8d5b13c, floorplan and placement of run 19t at a7fc0bd, scan stitching to detailed routing at
-4b83db6, the routed ECO at 190f756, sign-off run 20e on the configuration of commit 190f756). Timing
+4b83db6, the routed ECO at 190f756, the ECO's leftovers stage at 3b30e89, sign-off run 20p on the
+configuration of commit ec1577a). Timing
 is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 28 ps of setup uncertainty, from
 sign-off unless the row says otherwise. runs/runs.rst has every run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, engine | 941 ps in both modes, every corner | setup +7.2 ps at SS, hold +5.9 ps at FF, in both modes | run 16 |
-| Core clock, top | 941 ps in both modes, every corner | setup +5.0 ps at SS, hold +4.2 ps at FF, in both modes; output hold and the AXI4-Lite ports pass | run 20t, sign-off run 20e |
-| Flat timing through the hierarchy | 941 ps, both modes, SS and FF | setup -25.0 ps at SS (crossbar register into `u_engine_3`'s ingest, over a long wire to the engine pin); hold +20.4 ps at SS and +5.9 ps at FF, both modes | run 20t, `check-flat-timing` |
+| Core clock, top | 941 ps in both modes, every corner | setup +5.1 ps at SS, hold +4.2 ps at FF, in both modes at every corner; output hold and the AXI4-Lite ports pass | run 20t, sign-off run 20p |
+| Flat timing through the hierarchy | 941 ps, both modes, SS and FF | setup -24.9 ps at SS (crossbar register into `u_engine_3`'s ingest, over a long wire to the engine pin); hold +19.2 ps at SS and +5.9 ps at FF, both modes | run 20t, `check-flat-timing` |
 | Throughput, lesser port | at least 47.1 bytes/cycle | 59.25 bytes/cycle | bench `+test=workload` |
 | Throughput, one context | 32 bytes/cycle (one engine) | 5.33 bytes/cycle at 64 bytes, 26.32 at 1,500 bytes | bench `+test=workload` |
 | Result latency, 64-byte frame | at most 24 cycles | 24 cycles | bench `+test=latency` |
 | Engine cells | about 21,000 planned, 63,000 at sign-off (1.5 x 42,000) | 47,403 logic cells, 51,230 placed | run 16 |
-| Top cells, engines excluded | about 18,000 planned, at most 54,000 in the synthesized netlist (1.5 x 36,000) | 26,068 synthesized (sign-off's `size` check passes); 55,842 logic cells after routing, with the flow's repair and hold buffers | run 20t, sign-off run 20e and `check-final-cells` |
-| SLVT share | at most 28% of cells | 3.79% in the top, 2.87% of 260,762 cells with the engines | run 20t, `check-final-cells` |
+| Top cells, engines excluded | about 18,000 planned, at most 54,000 in the synthesized netlist (1.5 x 36,000) | 26,068 synthesized (sign-off's `size` check passes); 55,844 logic cells after routing, with the flow's repair and hold buffers | run 20t, sign-off run 20p and `check-final-cells` |
+| SLVT share | at most 28% of cells | 3.79% in the top, 2.87% of 260,764 cells with the engines | run 20t, `check-final-cells` |
 | Outline | at most 29,100 um2 engine, 165,000 um2 top | 28,466 um2 and 162,400 um2 (567.972 x 285.93 um) | runs 16 and 20t |
 | Engine clock tree | at most 300 ps from the engine's clock pin | 235.5 ps to the latest register; skew 68.4 ps and port register skew 43.5 ps against 47.05 in run 16 | runs 16 and 19t |
 | Top trunk to each engine clock pin | at most 240 ps | 244.0 ps at `u_engine_0` (240.4 to 244.0 ps at the four engines) | run 20t, `check-clock-tree` |
@@ -53,12 +51,12 @@ sign-off unless the row says otherwise. runs/runs.rst has every run.
 | Clock skew | at most 100 ps | 87.5 ps on `clk`, 11.7 ps on `clk_lite` | run 20t, `check-clock-tree` |
 | Clock slew at TT | at most 60 ps | engine 51.2 ps; top 25.7 ps (the `clocks` check) | runs 16 and 20t |
 | Port register skew | within 47 ps of the mean on `clk`, 94.1 ps on `clk_lite` | engine 43.5 ps; top 27.8 ps on `clk` and 5.8 ps on `clk_lite` at SS (the `clocks` check, every corner passes) | runs 16 and 20t |
-| Slew at SS | 0.32 ns | engine passes; top 2 pins over, 0.762 and 0.379 ns, inputs of engine-input buffers fed by `scan_en` tree leaves | runs 16 and 20t |
+| Slew at SS | 0.32 ns | both levels pass (sign-off's `electrical` check) | runs 16 and 20t, sign-off run 20p |
 | Starting utilization, engine | 54%, cells and macros | 54.0% at the floorplan | run 16 |
 | Plain channels at the top | at most 12 um | 11.448 um between the engine columns | runs 19t and 20t (same floorplan) |
 | Static IR drop | at most 3% at 1.25 x virus current (0.4% engine, 2.0% top at the virus current) | engine 0.28% (50.2 mW); top 1.64% on VDD and 1.93% on VSS (280.8 mW); flat 2.764% at 1.25 x on VSS at `u_engine_0` | runs 16, 19e and 20t, `check-ir-flat` |
-| Coverage | 90% of lines and branches at both levels | 100% and 100% at both levels | run 16 (engine), sign-off run 20e (top) |
-| Mutants | 26 of 30 and 14 of 20 at each level | engine 28/30 and 20/20; top 29/30 and 19/20 with the engine's modules left to their own level | run 16; top in sign-off run 20e |
+| Coverage | 90% of lines and branches at both levels | 100% and 100% at both levels | run 16 (engine), sign-off run 20p (top) |
+| Mutants | 26 of 30 and 14 of 20 at each level | engine 28/30 and 20/20; top 29/30 and 19/20 with the engine's modules left to their own level | run 16; top in sign-off run 20p |
 | Power virus access rates | every staging, context and reorder macro every cycle | 0.500, 0.500 and 1.000 accesses per macro per cycle, the most that the function allows (runs/ir/ir_virus.rst) | bench `+test=virus` |
 
 ## What is closed and what is open
@@ -74,14 +72,12 @@ Closed:
   as fixed shapes through its detailed routing and routes again the nets that would stop its
   router (DRT-1231); in run 20t it closed setup and hold and left every trunk wire as it was.
 - The engine, signed off (run 16, sign-off runs 16g and 19e, SIGNOFF PASS).
-- At the top, on run 20t (sign-off run 20e): setup and hold in both modes at every corner
-  (+5.0 ps at SS, +4.2 ps at FF), output hold and the AXI4-Lite ports; lock, levels, goals,
-  size, placement, structure, design, grid, bench, `rtl` and `equiv` proofs, extraction,
-  corners, crossings, coverage, macros, gate-level simulation, power, mutants, IR, exceptions,
-  clocks, constraints and SDC pass; the DRC deck's judged rules pass (331 of 1,653 windows), the
-  trunk's width markers of run 19t gone with its three-times-minimum width; `clk` and `clk_lite`
-  insertion and skew and the engine tree pass `check-clock-tree`; flat IR passes
-  `check-ir-flat` (2.764%).
+- The top, signed off (run 20t, sign-off run 20p, SIGNOFF PASS, 30 checks passed): setup and
+  hold in both modes at every corner, output hold and the AXI4-Lite ports, slew, routing with
+  no violation, LVS, the DRC deck's judged rules (331 of 1,653 windows), parasitics, IR (1.93%
+  on VSS, 1.64% on VDD), clocks, proofs, bench, coverage, mutants and gate-level simulation;
+  `clk` and `clk_lite` insertion and skew and the engine tree pass `check-clock-tree`; flat IR
+  passes `check-ir-flat`.
 - CI (`make ci`, 14 steps): the model tests, the function checks of both levels, the own checks'
   bad inputs, the engine through placement with its placed and floorplan checks, and
   `signoff run --early` at both levels. `.ci/run` passed in 1,734 s (29 minutes) on a clean
@@ -93,21 +89,15 @@ Closed:
   fail on its bad input in tests/cases.
 
 Open (each with its figure in signoff/pending, causes in runs/run20t_top.rst):
-- Routing and LVS at the top: one M2 short at (290.73, 121.11) um at the input pin of the
-  buffer `u_crossbar/wire14373`, which both the routing stage (16 iterations) and the routed
-  ECO's router (17 iterations) left in the same spot, against another net each time.
-- Slew at the top: 2 pins at SS (0.762 and 0.379 ns against 0.32 ns), the inputs of two
-  engine-input buffers fed over long wires by the `scan_en` tree leaves `scan_en_tree_l0_32` and
-  `l0_175`, which the ECO had already taken to BUFx12.
-- For both: `make top-eco-last` (flow/scripts/eco_last.tcl) puts a buffer halfway along each
-  such wire and moves the cell under each short one row up, then routes again with the trunk
-  held. It was written after sign-off run 20e; its state is in runs/run20t_top.rst.
 - The trunk to `u_engine_0` at 244.0 ps against 240 (245.1 ps in run 19t); the four engines
   read 240.4 to 244.0 ps, so the excess lies in the trunk's shared part, which was not reduced.
-- Flat setup -25.0 ps at SS from a crossbar register into `u_engine_3`'s ingest over a long wire
+- Flat setup -24.9 ps at SS from a crossbar register into `u_engine_3`'s ingest over a long wire
   to the engine pin, which the top's sign-off, timed by the engine's Liberty views, does not see.
 - The engine's Liberty views ignore input slew in their setup and hold checks (`handoff-check`,
   up to 186.9 ps optimistic in setup at SS on run 19t's top; not run again on run 20t).
+- The own scan shift (`check-scan-shift`), four-state (`check-xprop`) and hand-off
+  (`handoff-check`) checks were not run on run 20t's final netlist; their last runs are on
+  earlier layouts.
 - Two top mutant survivors that no port can show: assertions that fail on each
   (`a_entry_edge` in the reorder holding entries, `a_select_valid` in the crossbar) fire when
   the mutant is copied into the RTL, but sign-off's mutant runs strip assertions, so both still
