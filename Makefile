@@ -15,7 +15,8 @@ FLOW_HOME ?= /opt/orfs/flow
 # content of its inputs, or of the stage before it, has changed: its stamp
 # holds the hash of both.
 
-NUM_CORES ?= 8
+# Routing results depend on the thread count, so a rebuild keeps it
+NUM_CORES ?= 12
 FLOW_BUILD ?= $(PROJECT_ROOT)/build/flow
 
 # Keep DFFHQx4 out: it has no scan twin. The platform overwrites this list in
@@ -493,7 +494,10 @@ OWN_CHECKS = check-flat-timing check-clock-tree check-clock-slew check-final-cel
 OWN_CHECKS_BAD = check-bad-inputs check-scan-shift-bad check-xprop-bad check-ir-flat-bad \
 	handoff-check-bad
 
-# The engine's sign-off runs beside the top's routing and finish.
+# The engine's sign-off runs beside the top's routing and finish. It gets
+# four jobs, since the top's router takes most cores and about 22 GB.
+SIGNOFF_JOBS_csum_engine = 4
+SIGNOFF_JOBS_marina_csum = $(NUM_CORES)
 .PHONY: signoff signoff-levels signoff-csum_engine signoff-marina_csum own-checks
 signoff:
 	status=0; \
@@ -506,7 +510,7 @@ signoff-levels: signoff-csum_engine signoff-marina_csum
 signoff-csum_engine: engine-abstract
 signoff-marina_csum: top-finish
 signoff-csum_engine signoff-marina_csum:
-	signoff run signoff/$(@:signoff-%=%).toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/$(@:signoff-%=%).full
+	signoff run signoff/$(@:signoff-%=%).toml -j $(SIGNOFF_JOBS_$(@:signoff-%=%)) --out $(SIGNOFF_OUT)/$(@:signoff-%=%).full
 
 own-checks:
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) $(OWN_CHECKS_BAD)
