@@ -74,7 +74,8 @@ ENGINE_FLOORPLAN_INPUTS = $(PROJECT_ROOT)/flow/csum_engine/config.mk \
 ENGINE_PLACE_INPUTS = $(PROJECT_ROOT)/flow/csum_engine/config.mk \
 	$(PROJECT_ROOT)/flow/constraints/csum_engine_func.sdc \
 	$(PROJECT_ROOT)/flow/constraints/csum_engine_shift.sdc
-ENGINE_ABSTRACT_INPUTS = $(FLOW_SCRIPTS)/abstract.tcl \
+ENGINE_ABSTRACT_INPUTS = $(FLOW_SCRIPTS)/abstract.tcl $(FLOW_SCRIPTS)/abstract_checks.tcl \
+	$(FLOW_SCRIPTS)/liberty_checks.py \
 	$(PROJECT_ROOT)/flow/constraints/csum_engine_func.sdc
 
 .PHONY: engine-synth engine-floorplan engine-place engine-abstract
@@ -184,12 +185,25 @@ engine-finish: engine-eco
 ENGINE_EARLY_DIR = $(FLOW_BUILD)/csum_engine/abstract_grt
 ENGINE_FINAL_DIR = $(FLOW_BUILD)/csum_engine/abstract
 
+# engine_view SOURCE CORNER DIRECTORY LOG
+# The model from write_timing_model, then each input's setup and hold as
+# tables of the clock and input slews, measured in the engine's own timing
+# (abstract_checks.tcl, liberty_checks.py)
+define engine_view
+$(call orfs,csum_engine,run,RUN_SCRIPT=$(FLOW_SCRIPTS)/abstract.tcl RUN_LOG_NAME_STEM=$(4)_$(2) \
+	  ABSTRACT_SOURCE=$(1) ABSTRACT_CORNER=$(2) ABSTRACT_DIR=$(3)) && \
+	$(call orfs,csum_engine,run,RUN_SCRIPT=$(FLOW_SCRIPTS)/abstract_checks.tcl RUN_LOG_NAME_STEM=$(4)_checks_$(2) \
+	  ABSTRACT_SOURCE=$(1) ABSTRACT_CORNER=$(2) ABSTRACT_DIR=$(3)) && \
+	python3 $(FLOW_SCRIPTS)/liberty_checks.py --liberty $(3)/csum_engine_$(2).lib \
+	  --values $(3)/csum_engine_$(2)_checks.tsv
+endef
+
 .PHONY: engine-views-grt
 engine-views-grt: engine-grt
 	$(call stage,csum_engine,views_grt,$(ENGINE_ABSTRACT_INPUTS),grt,$(ENGINE_EARLY_DIR)/csum_engine.lef,\
 	  rm -rf $(ENGINE_EARLY_DIR) && \
 	  for corner in slow typical fast; do \
-	    $(call orfs,csum_engine,run,RUN_SCRIPT=$(FLOW_SCRIPTS)/abstract.tcl RUN_LOG_NAME_STEM=abstract_grt_$$corner ABSTRACT_SOURCE=grt ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(ENGINE_EARLY_DIR)) || exit 1; \
+	    $(call engine_view,grt,$${corner},$(ENGINE_EARLY_DIR),abstract_grt) || exit 1; \
 	  done)
 
 # The final views, whose LEF must be the one that the top was built on
@@ -197,7 +211,7 @@ engine-abstract: engine-finish engine-views-grt
 	$(call stage,csum_engine,abstract,$(ENGINE_ABSTRACT_INPUTS),finish,$(ENGINE_FINAL_DIR)/csum_engine.lef,\
 	  rm -rf $(ENGINE_FINAL_DIR) && \
 	  for corner in slow typical fast; do \
-	    $(call orfs,csum_engine,run,RUN_SCRIPT=$(FLOW_SCRIPTS)/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner ABSTRACT_SOURCE=final ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(ENGINE_FINAL_DIR)) || exit 1; \
+	    $(call engine_view,final,$${corner},$(ENGINE_FINAL_DIR),abstract) || exit 1; \
 	  done && \
 	  if ! cmp $(ENGINE_FINAL_DIR)/csum_engine.lef $(ENGINE_EARLY_DIR)/csum_engine.lef; then \
 	    echo "engine-abstract: the routed engine's LEF differs from the one that the top was built on"; exit 1; \

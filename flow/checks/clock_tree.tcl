@@ -147,67 +147,109 @@ dict for {clock limit} {clk 595 clk_lite 710} {
 
 # Split clk at each engine's clock pin
 # A hierarchical pin has no timing node, so the pin's arrival is taken at the
-# earliest cell input that it reaches inside the engine.
+# earliest cell input that it reaches inside the engine. Returns, for each
+# engine, its clock pin, the first cell input, the arrival there, the deepest
+# register or macro clock pin and the time from the first cell to it.
+proc engine_split { engines arrivals } {
+  set split {}
+  foreach engine $engines {
+    set prefix [get_full_name $engine]/
+    set entry {}
+    set others [[get_pins ${prefix}clk] connected_pin_iterator]
+    while { [$others has_next] } {
+      set other [$others next]
+      set name [get_full_name $other]
+      if { [get_property $other is_hierarchical] || [get_property $other direction] ne "input" \
+             || [string first $prefix $name] != 0 } {
+        continue
+      }
+      set times [arrivals $other rise]
+      if { [dict exists $times clk] && ($entry eq "" || [dict get $times clk] < [lindex $entry 1]) } {
+        set entry [list $name [dict get $times clk]]
+      }
+    }
+    $others finish
+    if { $entry eq "" } {
+      report "[get_full_name $engine] clock pin" 0 "clk reaches no cell inside the engine"
+      continue
+    }
+    lassign $entry entry_pin entry_time
+    set deepest {}
+    dict for {name time} $arrivals {
+      if { [string first $prefix $name] == 0 } {
+        set tree [expr { $time - $entry_time }]
+        if { $deepest eq "" || $tree > [lindex $deepest 1] } {
+          set deepest [list $name $tree]
+        }
+      }
+    }
+    if { $deepest eq "" } {
+      report "[get_full_name $engine] tree" 0 "no register inside the engine sees clk"
+      continue
+    }
+    lappend split [list ${prefix}clk $entry_pin $entry_time {*}$deepest]
+  }
+  return $split
+}
+
+# Time the split without derate
+# The plan's clock budget gives the trunk 240 ps and the engine's tree 300 ps,
+# and the derate its own share with the error between timing views (55 ps),
+# so both parts are timed with the 5% derate removed. The derated times are
+# printed beside them.
 set top_share 240
 set engine_share 300
 set clk_arrivals [expr { [dict exists $arrival clk] ? [dict get $arrival clk] : {} }]
+set derated [engine_split $engines $clk_arrivals]
+unset_timing_derate
+worst_slack -max
+puts "clock-tree: arrivals inside the engines without derate"
+set engine_names [lmap engine $engines { get_full_name $engine }]
+set nominal_arrivals {}
+foreach pin $sinks {
+  set name [get_full_name $pin]
+  if { ![dict exists $clk_arrivals $name] || [lindex [split $name /] 0] ni $engine_names } {
+    continue
+  }
+  set times [arrivals $pin [active_transition $pin]]
+  if { [dict exists $times clk] } {
+    dict set nominal_arrivals $name [dict get $times clk]
+  }
+}
+set nominal [engine_split $engines $nominal_arrivals]
+if { [llength $nominal] != [llength $derated] } {
+  error "clock-tree: [llength $derated] engines timed with derate, [llength $nominal] without"
+}
+
 set worst_top {}
 set worst_engine {}
-foreach engine $engines {
-  set prefix [get_full_name $engine]/
-  set entry {}
-  set others [[get_pins ${prefix}clk] connected_pin_iterator]
-  while { [$others has_next] } {
-    set other [$others next]
-    set name [get_full_name $other]
-    if { [get_property $other is_hierarchical] || [get_property $other direction] ne "input" \
-           || [string first $prefix $name] != 0 } {
-      continue
-    }
-    set times [arrivals $other rise]
-    if { [dict exists $times clk] && ($entry eq "" || [dict get $times clk] < [lindex $entry 1]) } {
-      set entry [list $name [dict get $times clk]]
-    }
-  }
-  $others finish
-  if { $entry eq "" } {
-    report "[get_full_name $engine] clock pin" 0 "clk reaches no cell inside the engine"
-    continue
-  }
-  lassign $entry entry_pin entry_time
+foreach part $nominal part_derated $derated {
+  lassign $part pin entry_pin entry_time deepest_pin tree
+  lassign $part_derated - - entry_derated - tree_derated
+  puts [format "        %s at %.1f ps (%s), %.1f ps on to %s; derated %.1f and %.1f ps" \
+          $pin $entry_time $entry_pin $tree $deepest_pin $entry_derated $tree_derated]
   if { $worst_top eq "" || $entry_time > [lindex $worst_top 1] } {
-    set worst_top [list ${prefix}clk $entry_time $entry_pin]
+    set worst_top [list $pin $entry_time $entry_pin $entry_derated]
   }
-  set deepest {}
-  dict for {name time} $clk_arrivals {
-    if { [string first $prefix $name] == 0 } {
-      set tree [expr { $time - $entry_time }]
-      if { $deepest eq "" || $tree > [lindex $deepest 1] } {
-        set deepest [list $name $tree ${prefix}clk]
-      }
-    }
-  }
-  if { $deepest eq "" } {
-    report "[get_full_name $engine] tree" 0 "no register inside the engine sees clk"
-    continue
-  }
-  puts [format "        %sclk at %.1f ps (%s), %.1f ps on to %s" \
-          $prefix $entry_time $entry_pin [lindex $deepest 1] [lindex $deepest 0]]
-  if { $worst_engine eq "" || [lindex $deepest 1] > [lindex $worst_engine 1] } {
-    set worst_engine $deepest
+  if { $worst_engine eq "" || $tree > [lindex $worst_engine 1] } {
+    set worst_engine [list $deepest_pin $tree $pin $tree_derated]
   }
 }
 if { $worst_top ne "" } {
-  lassign $worst_top pin time entry_pin
+  lassign $worst_top pin time entry_pin time_derated
   puts [format "FIGURE clock_top_to_engine_ps %.1f" $time]
+  puts [format "FIGURE clock_top_to_engine_derated_ps %.1f" $time_derated]
   report "top to engine clock pin" {$time <= $top_share} \
-    [format "%.1f ps at %s (first cell %s), at most %d" $time $pin $entry_pin $top_share]
+    [format "%.1f ps without derate at %s (first cell %s), at most %d; %.1f ps derated" \
+       $time $pin $entry_pin $top_share $time_derated]
 }
 if { $worst_engine ne "" } {
-  lassign $worst_engine pin tree entry
+  lassign $worst_engine pin tree entry tree_derated
   puts [format "FIGURE clock_engine_tree_ps %.1f" $tree]
+  puts [format "FIGURE clock_engine_tree_derated_ps %.1f" $tree_derated]
   report "engine tree" {$tree <= $engine_share} \
-    [format "%.1f ps from %s to %s, at most %d" $tree $entry $pin $engine_share]
+    [format "%.1f ps without derate from %s to %s, at most %d; %.1f ps derated" \
+       $tree $entry $pin $engine_share $tree_derated]
 } else {
   report "engine tree" 0 "no engine clock pin could be timed"
 }
