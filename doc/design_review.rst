@@ -102,11 +102,11 @@ target is still missed, the row says so, and the miss stands in the project's li
      - serious
      - 240 ps to the engine pins, 300 ps inside the engine, 55 ps for derate and view error. The
        engine tree uses clock-wire RC for M5 and large buffers.
-     - ``check-clock-tree`` on run 20t's routed top and run 16's routed engine: 244.0 ps to
-       ``u_engine_0``'s pin (limit 240, missed; 240.4 to 244.0 ps at the four engines),
-       235.4 ps inside the engine (limit 300), 487.1 ps on ``clk`` (limit 595) and 495.1 ps on
-       ``clk_lite`` (limit 710); skew 87.5 ps on ``clk`` and 11.7 ps on ``clk_lite`` (limit 100,
-       both met)
+     - ``check-clock-tree`` on run 20t's routed top and run 16's routed engine, the two shares
+       without derate, which has its own 55 ps: 232.3 ps to ``u_engine_0``'s pin (limit 240;
+       244.0 ps derated), 224.2 ps inside the engine (limit 300; 235.4 ps derated); derated
+       insertion 487.1 ps on ``clk`` (limit 595) and 495.1 ps on ``clk_lite`` (limit 710); skew
+       87.5 ps on ``clk`` and 11.7 ps on ``clk_lite`` (limit 100). All met (trial 21)
    * - DR-11
      - One source point per bump at about 1.4 W/mm2 over an engine gives 2.4% at the top against a
        1.8% share, and 2.6% flat against 2.4%.

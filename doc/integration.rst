@@ -9,15 +9,14 @@ chip must provide at the block's edge: clocks, resets, port timing, test access 
 Both levels read SIGNOFF PASS from the project's sign-off command: the engine in run 16
 (sign-off runs 16g and 19e) and the top in run 20t (sign-off run 20p, 30 checks passed). The
 design is not closed: the project's own flat timing through the hierarchy misses setup by 24.9 ps
-at SS, and the clock trunk reaches one engine pin 4 ps late (section Known misses and
-weaknesses). The views come from the routed databases that the flow leaves, run 16's engine
-and run 20t's top after its routed ECO and before its last ECO stage (the layout of sign-off run
-20e, two buffers and one moved cell short of the final one), where ``make handoff`` was run
-again; ``make handoff-check`` was not run on it;
-figures below that name run 13, 14, 17t, 18t or 19t come from earlier layouts and were not
-measured again. Every open item is listed in the section Known misses and
-weaknesses. The views are fit for floorplanning, timing budgets and early integration, not for
-tape-out.
+at SS on run 20t, and the engine's Liberty views stay optimistic at some outputs (section Known
+misses and weaknesses). The engine's Liberty views now carry each input's setup and hold as a
+table of the clock and input slews, measured in the engine's own timing (runs/trial21_views.rst);
+run 20t's top was built on the older views, whose single values were up to 46.3 ps optimistic.
+``make handoff`` and ``make handoff-check`` were run on run 16's engine and run 20t's final top
+with the new views. Figures below that name run 13, 14, 17t, 18t or 19t come from earlier
+layouts and were not measured again. The views are fit for floorplanning, timing budgets and
+early integration, not for tape-out.
 
 Views
 -----
@@ -110,9 +109,11 @@ You can time the block in two ways.
 * With the engine as its Liberty view: read the ASAP7 Liberty, ``csum_engine_slow.lib`` or
   ``csum_engine_fast.lib``, the top's netlist and SPEF, and the SDC. This takes about a minute.
 
-The Liberty view is optimistic at the engine's inputs. Its setup and hold checks are single
-values that ignore the slew at the pin, and the top drives some engine inputs with slews of over
-1 ns. ``make handoff-check`` compares the two ways pin by pin (see Known misses and weaknesses).
+Each input's setup and hold in the Liberty view is a table of the clock slew at ``clk`` (10 to
+80 ps) and the input's own slew (5 to 320 ps), so the view follows the slew that your wiring
+gives the pin. Past 320 ps it extrapolates. The output arcs are single tables of the load and can
+be optimistic where a long wire hangs on a weak output driver. ``make handoff-check`` compares the
+two ways pin by pin (see Known misses and weaknesses).
 
 ``make handoff-check`` also holds the LEF to the routed engine (outline, every signal and supply
 pin shape, and obstructions over every layer that the engine uses and no other), and compares the
@@ -389,9 +390,9 @@ is open), with the run that measured it.
    * - Setup, flat
      - -24.9 ps at SS from a crossbar register into ``u_engine_3``'s ingest over a long wire to the engine pin; the top's sign-off, timed by the engine's Liberty view, passes
      - 20t
-   * - Clock trunk
-     - 244.0 ps from the clock pin to ``u_engine_0``'s clock pin against 240 (240.4 to 244.0 ps at the four engines)
-     - 20t
+   * - Engine Liberty view, outputs
+     - Up to 34.2 ps optimistic in setup at SS (``u_engine_1/desc_free``) and 16.8 ps in hold, on outputs with at least 93 ps of slack
+     - 20t, trial 21
    * - Performance
      - Back-to-back 64-byte frames of one context retire about one every 12 cycles
      - RTL
@@ -402,32 +403,27 @@ is open), with the run that measured it.
      - The engine is about 2.5 times its planned cell count
      - 16
 
-The hand-off itself has the following weaknesses, found by ``make handoff`` and
-``make handoff-check`` on run 13's engine and run 14's top. On run 16's engine and run 17t's top
-the LEF and SDC checks passed, and the Liberty view read up to 203.6 ps more optimistic than flat
-timing in setup at SS (``u_engine_2/seed_data[47]``) and 136.8 ps at FF. On run 18t's top they
-pass again, and the Liberty view reads up to 155.9 ps optimistic in setup at SS
-(``u_engine_2/seed_data[59]``), 95.8 ps at FF and 35.1 ps in hold at SS. On run 19t's top they read up to 186.9 ps optimistic in setup at SS
-(``u_engine_2/seed_data[15]``), 122.0 ps at FF and 40.5 ps in hold at SS; the table
-below is run 14's.
+The hand-off itself has the following weaknesses. The figures are from ``make handoff`` and
+``make handoff-check`` on run 16's engine and run 20t's final top with the views of commit
+6ef44a0, where the LEF and SDC checks pass; older ones name their run.
 
-* The engine's Liberty view is optimistic against flat timing. Its setup and hold checks are
-  single values, independent of the input slew, and 990 of the engine's 2,840 timed inputs see
-  more than 300 ps of slew at SS in run 14. The table gives the Liberty view's slack less the flat
-  slack over every timed pin of the four engines, in ps. A positive figure means that the Liberty
-  view is optimistic. Use flat timing for any result that matters.
+* The engine's Liberty view differs from flat timing as below, in ps of the view's slack less the
+  flat slack over every timed pin of the four engines. A positive figure means that the view is
+  optimistic, and ``handoff-check`` allows 10 ps. The inputs pass but for one hold check at SS,
+  0.2 ps over. The outputs fail. With the single-value input checks of run 16's views, the
+  inputs read up to 46.3 ps optimistic in setup at SS (runs/trial21_views.rst).
 
   ======  =======  =====  ======  ======  ======  ===========================================
   Corner  Pins     Check  Least   Median  Most    Most at
   ======  =======  =====  ======  ======  ======  ===========================================
-  SS      inputs   setup  +9.9    +46.7   +229.6  ``u_engine_2/seed_data[29]``, 1.52 ns slew
-  SS      inputs   hold   -158.0  +1.3    +37.2   ``u_engine_1/in_valid``
-  SS      outputs  setup  +8.5    +10.4   +24.3   ``u_engine_1/slot_free``
-  SS      outputs  hold   -13.3   +4.0    +6.6    ``u_engine_2/slot_free``
-  FF      inputs   setup  +7.7    +24.6   +140.3  ``u_engine_2/seed_data[29]``
-  FF      inputs   hold   -63.5   -1.6    +24.5   ``u_engine_1/in_valid``
-  FF      outputs  setup  +4.9    +6.6    +23.0   ``u_engine_1/slot_free``
-  FF      outputs  hold   -10.7   +1.5    +3.4    ``u_engine_2/res_data[23]``
+  SS      inputs   setup  -12.1   +0.1    +2.0    ``u_engine_2/in_data[505]``
+  SS      inputs   hold   -34.2   +1.5    +10.2   ``u_engine_3/in_data[293]``
+  SS      outputs  setup  +7.9    +9.1    +34.2   ``u_engine_1/desc_free``
+  SS      outputs  hold   -3.6    +9.4    +16.8   ``u_engine_2/scan_out[1]``
+  FF      inputs   setup  -12.4   +0.1    +1.2    ``u_engine_2/in_data[505]``
+  FF      inputs   hold   -24.0   +0.9    +7.3    ``u_engine_3/in_data[293]``
+  FF      outputs  setup  +4.6    +5.4    +38.2   ``u_engine_3/desc_free``
+  FF      outputs  hold   -9.5    +5.3    +10.2   ``u_engine_2/scan_out[1]``
   ======  =======  =====  ======  ======  ======  ===========================================
 
 * The Liberty view lists ``VDD`` and ``VSS`` as plain input pins, with no ``pg_pin`` groups.

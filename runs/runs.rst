@@ -311,6 +311,16 @@ corners. Runs used 8 threads for the engine and 4 to 8 for the top, and trials 4
      - 0 router markers after ``top-eco-last``; deck passes (331 of 1,653 windows)
      - 55,844 logic cells (``check-final-cells``)
      - run20t_top.rst
+   * - 21, trial
+     - both
+     - run 20t's final layout and run 16's engine timed again: engine views with input setup and hold as slew tables, compared with flat timing; clock split timed without derate
+     - inputs' view error at SS -12.1 to +2.0 in setup (was up to +46.3)
+     - not measured
+     - inputs' view error at SS -34.2 to +10.2 in hold (was up to +39.0)
+     - not run
+     - not run
+     - trunk 232.3 ps without derate (244.0 derated)
+     - trial21_views.rst
    * - 15t, trial
      - ``marina_csum``
      - global routing with repair, on run 13's engine views
