@@ -107,9 +107,10 @@ runs/trial21_views.rst):
   count as survivors (within the bars).
 - One context reaches 5.33 bytes per cycle at 64 bytes, since frames of one context wait for
   the previous frame's context write-back.
-- Release 1.0: `make signoff` from a clean checkout of commit 6ef44a0 was started on an empty
-  build on 2026-12-28 and has not finished; the README's figures are still those of runs 16 and
-  20t.
+- Release 1.0 (run 21, runs/run21_release.rst): `make signoff` from a clean checkout of commit
+  6ef44a0 on an empty build rebuilt the engine to run 16's figures and signed it off again
+  (SIGNOFF PASS, 28 checks); the top's detailed routing had not finished when the session ended,
+  so the README's top figures are still run 20t's. The run does not fit in one session.
 
 ## Using the repository
 
