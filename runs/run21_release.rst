@@ -36,7 +36,10 @@ The top's global routing ECO on the new views read, against run 20t's on the old
    run 20t: hold at fast in mode func, worst 7.8 ps, 0 endpoints failing
 
 Its detailed routing followed run 20t's course (35,720 markers after the first iteration against
-34,403, 4,578 after the fourth against 4,804).
+34,403, 4,578 after the fourth against 4,804) and stopped at its bound of 16 iterations with 17
+markers left (run 20t: 1), after 230.1 minutes on 12 threads. The routed ECO, which routes the
+nets of the router's last markers again, started at 03:32 and had not finished when the session
+ended.
 
 Stage times
 -----------
@@ -66,8 +69,11 @@ Stage times
      - 00:22
      - 56 min, beside the top's routing
    * - Top detailed routing
+     - 03:32
+     - 230.1 min, 17 markers left for the ECO
+   * - Top routed ECO
      - not finished in this session
      -
 
-Not run in this session: the top's routed ECO, its last ECO stage, finish, sign-off, the own
+Not run in this session: the end of the top's routed ECO, its last ECO stage, finish, sign-off, the own
 checks and the hand-off views.

@@ -323,12 +323,12 @@ corners. Runs used 8 threads for the engine and 4 to 8 for the top, and trials 4
      - trial21_views.rst
    * - 21 (release 1.0)
      - both
-     - ``make signoff`` from a clean checkout of 6ef44a0; engine rebuilt to run 16's figures and signed off (SIGNOFF PASS, 28 checks); the top's detailed routing had not finished when the session ended
+     - ``make signoff`` from a clean checkout of 6ef44a0; engine rebuilt to run 16's figures and signed off (SIGNOFF PASS, 28 checks); the top's detailed routing left 17 markers in 16 iterations (230.1 min); its routed ECO had not finished when the session ended
      - engine +7.2; top +2.5 at the top's global routing ECO
      - 0 (engine)
      - engine +5.9 at FF; top +7.8 at FF at its global routing ECO
      - 0
-     - engine 0 router violations; top not finished
+     - engine 0 router violations; top 17 router markers before its ECO
      - engine 47,403 logic cells
      - run21_release.rst
    * - 15t, trial

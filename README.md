@@ -109,8 +109,8 @@ runs/trial21_views.rst):
   the previous frame's context write-back.
 - Release 1.0 (run 21, runs/run21_release.rst): `make signoff` from a clean checkout of commit
   6ef44a0 on an empty build rebuilt the engine to run 16's figures and signed it off again
-  (SIGNOFF PASS, 28 checks); the top's detailed routing had not finished when the session ended,
-  so the README's top figures are still run 20t's. The run does not fit in one session.
+  (SIGNOFF PASS, 28 checks); the top's detailed routing left 17 markers for its routed ECO,
+  which had not finished when the session ended, so the README's top figures are still run 20t's. The run does not fit in one session.
 
 ## Using the repository
 
