@@ -448,8 +448,8 @@ function-csum_engine function-marina_csum:
 
 # Hold each level's constraints to its limits before routing
 .PHONY: early
-early: engine-place top-synth
-	signoff run signoff/csum_engine.toml --early $(call results,csum_engine)/3_6_place_repair_timing.odb --out $(SIGNOFF_OUT)/csum_engine.early
+early: engine-stitch top-synth
+	signoff run signoff/csum_engine.toml --early $(call results,csum_engine)/3_place.odb --out $(SIGNOFF_OUT)/csum_engine.early
 	signoff run signoff/marina_csum.toml --early $(call results,marina_csum)/1_2_yosys.v --out $(SIGNOFF_OUT)/marina_csum.early
 
 # What CI runs: the model tests, the function checks of both levels one after

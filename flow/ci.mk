@@ -55,10 +55,12 @@ ci-top-synth: ci-engine-views
 	$(call orfs,marina_csum,do-yosys-canonicalize do-yosys,WORK_HOME=$(CI_TOP_WORK) ENGINE_ABSTRACT=$(CI_ENGINE_VIEWS))
 
 # Hold each level's constraints to its limits: the engine where it is
-# placed, the top on its netlist with the placed engine's views
+# placed and its chains stitched, the top on its netlist with the placed
+# engine's views. The scan-port exceptions match no path before the chains
+# are stitched, so the engine is judged on the stitched database.
 .PHONY: ci-early
-ci-early: engine-place ci-top-synth
-	signoff run signoff/csum_engine.toml --early $(call results,csum_engine)/3_6_place_repair_timing.odb \
+ci-early: engine-stitch ci-top-synth
+	signoff run signoff/csum_engine.toml --early $(call results,csum_engine)/3_place.odb \
 	  -j $(NUM_CORES) --out $(SIGNOFF_OUT)/csum_engine.early
 	signoff run signoff/marina_csum.toml --early $(CI_TOP_NETLIST) -D engine_views=$(CI_ENGINE_VIEWS) \
 	  -j $(NUM_CORES) --out $(SIGNOFF_OUT)/marina_csum.early_ci
