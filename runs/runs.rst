@@ -331,6 +331,16 @@ corners. Runs used 8 threads for the engine and 4 to 8 for the top, and trials 4
      - engine 0 router violations; top 17 router markers before its ECO
      - engine 47,403 logic cells
      - run21_release.rst
+   * - 22, trial
+     - ``csum_engine``
+     - run 22's routed engine in a one-net top, flat and as its slow view, over 0 to 600 um of top wire (``flow/probes/output_arc.sh``)
+     - view minus flat arrival +9.4 to -110.8 ps; within 10 ps up to 150 um
+     - not measured
+     - not run
+     - not run
+     - not run
+     - longest top wire from an engine output 107 um on run 22's global routes
+     - trial22_output_arcs.rst
    * - 15t, trial
      - ``marina_csum``
      - global routing with repair, on run 13's engine views
