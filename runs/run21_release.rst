@@ -75,5 +75,8 @@ Stage times
      - not finished in this session
      -
 
-Not run in this session: the end of the top's routed ECO, its last ECO stage, finish, sign-off, the own
+Not run: the end of the top's routed ECO, its last ECO stage, finish, sign-off, the own
 checks and the hand-off views.
+
+The build machine was replaced before the next session, and the saved stages were lost with it.
+The release was run again from the start as run 22 (runs/run22_release.rst).
