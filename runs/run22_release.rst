@@ -56,3 +56,48 @@ slew limit, as in run 20t, and routed to zero again:
    eco: 5_route.odb setup at slow in mode func, worst 2.6 ps, 0 endpoints failing, 0 pins over their slew limit
    eco: 5_route.odb hold at fast in mode func, worst 4.4 ps, 0 endpoints failing
    eco: 5_route.odb hold at fast in mode shift, worst 3.5 ps, 0 endpoints failing
+
+Sign-off
+--------
+
+The top's sign-off ran on the final database:
+
+.. code-block:: text
+
+   SIGNOFF PASS marina_csum: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Its figures: setup +2.584 ps at SS, hold +4.4 ps (func) and +3.5 ps (shift) at FF, setup +141.5 ps
+at TT; IR drop 1.6383% on VDD and 1.9326% on VSS (13.5 mV, at u_engine_0); 280.93 mW; 1,132,533 um
+of wire; 56,295 placed cells at the top; a die of 162,400 um2; clock slew 26.8 ps at TT; port skew
+28.6 ps (clk) and 5.7 ps (clk_lite) at SS; mutants 96.7% (29 of 30) and control 95% (19 of 20);
+coverage 100 of 100. The DRC deck took 1,692 s.
+
+Own checks
+----------
+
+.. code-block:: text
+
+   check-flat-timing   PASS  setup func SS +1.4, FF +169.1; hold func SS +15.4, FF +5.8;
+                             hold shift SS +15.3, FF +5.8 ps
+   check-clock-tree    PASS  clk 480.1 ps insertion, 87.4 ps skew; clk_lite 477.8 / 11.9 ps;
+                             trunk 225.3 ps (236.6 derated) at u_engine_1; engine tree 224.2 ps
+   check-clock-slew    PASS  nothing to check (the SDC sets no clock-path slew limit)
+   check-final-cells   PASS  SLVT 3.87% of the top's 56,295 cells, 2.89% with the engines
+   check-scan-shift    PASS  engine 4 chains, top 20 chains
+   check-xprop         PASS  12 outputs, 400 cycles
+   check-ir-flat       PASS  worst 2.764% (VSS, u_engine_0), 2.359% (VDD, u_engine_1)
+   handoff-check       FAIL  LEF, GDS and SDC pass; inputs pass but one hold check at SS
+                             (u_engine_3/in_data[293], 10.2 ps); output arcs 4.7 to 35.7 ps
+                             optimistic in setup, up to 21.7 ps in hold; 88 (SS) and 9 (FF)
+                             output checks over 10 ps, least flat slack among them 92.5 ps
+
+Every bad input of the own checks was refused. ``make handoff`` wrote the views and their manifest.
+``make signoff`` ended with exit status 1, on handoff-check alone.
+
+Release decision
+----------------
+
+Since one own check fails, ``signoff run --release`` was not run. Release 1.0 is commit c72d9b9
+with the views of this run, released with the handoff-check miss listed, not signed off. The run
+took 5 hours 28 minutes, 05:02:19 to 10:30:37 UTC. The study of the output arcs is in
+trial22_output_arcs.rst.

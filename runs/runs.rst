@@ -331,6 +331,16 @@ corners. Runs used 8 threads for the engine and 4 to 8 for the top, and trials 4
      - engine 0 router violations; top 17 router markers before its ECO
      - engine 47,403 logic cells
      - run21_release.rst
+   * - 22 (release 1.0)
+     - both
+     - ``make signoff`` from a clean checkout of c72d9b9 on an empty build; SIGNOFF PASS at both levels; every own check passes but handoff-check
+     - engine +7.2; top +2.6
+     - 0
+     - engine +5.9 at FF; top +4.4 (func), +3.5 (shift) at FF
+     - 0
+     - 0 router violations at both levels
+     - top 56,295 placed cells; engine 47,403 logic cells
+     - run22_release.rst
    * - 22, trial
      - ``csum_engine``
      - run 22's routed engine in a one-net top, flat and as its slow view, over 0 to 600 um of top wire (``flow/probes/output_arc.sh``)

@@ -73,11 +73,29 @@ the arrival at the first top cell is within a few ps. The error that the hand-of
 sees is the short edge, which shortens the delay of the first top cell and, less so, of the cells
 after it.
 
+The view's output arcs also leave out the clock's edge at the engine pin. Their tables are indexed
+by load only, written with an ideal clock edge, while the engine's first clock buffer slows with
+its input edge. With 50 um of top wire the probe reads, by the clock edge at the engine pin
+(``PROBE_CLOCK_SLEW``):
+
+.. code-block:: text
+
+   clock edge   flat rise   view rise
+   0 ps         367.0       372.1
+   40 ps        375.8       372.1
+   80 ps        380.8       372.1
+
+With an edge of 40 to 80 ps at the engine pin this is about the floor of the hand-off comparison
+on run 22, where no output reads less than 7.9 ps optimistic in setup at SS although every top
+wire is short.
+
 Next
 ----
 
-The fix that this points to is on the top: a buffer beside each engine output pin, as the
+Two changes follow, for the next top. The output arcs can be measured in the engine's own timing,
+as the input checks already are, as tables of the clock edge and the load, with the pin's own
+wire left out of its capacitance. The second is on the top: a buffer beside each engine output pin, as the
 routed ECO already places beside slow engine inputs, so that the view's arc drives one short stub
 and a top cell drives the long wire in both kinds of timing. At 0 to 50 um the probe reads the
-view 5 to 9 ps late, inside the comparison's 10 ps. It needs a new top from its global routing
-ECO and was not run in this session.
+view 5 to 9 ps late, inside the comparison's 10 ps. Both need a new top, since its stages from
+placement on read the engine's views, and neither was run in this session.

@@ -5,7 +5,8 @@
 # Needs PROBE_DIR, PROBE_LIBERTY (the slow corner's cells and macros), and
 # the routed engine: PROBE_ENGINE_NETLIST and PROBE_ENGINE_SPEF as the flat
 # checks write them, PROBE_ENGINE_DB, PROBE_ENGINE_DB_SPEF, PROBE_ENGINE_SDC,
-# and PROBE_ENGINE_LIBERTY, its slow view. A DRIVER-CELL other than "as-built"
+# and PROBE_ENGINE_LIBERTY, its slow view. PROBE_CLOCK_SLEW sets the clock's
+# edge at the engine pin (0 ps unless given). A DRIVER-CELL other than "as-built"
 # swaps the pin's output buffer PROBE_DRIVER in both the view and the netlist.
 set -euo pipefail
 here=$(cd "$(dirname "$0")" && pwd)

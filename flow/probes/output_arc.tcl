@@ -33,6 +33,8 @@ if { ![regexp {Wire capacitance: ([0-9.]+)} $report -> wire] || $wire < 0.99 * $
 # Time with the sign-off derate and propagated clocks
 create_clock -name clk -period 941 [get_ports clk]
 set_propagated_clock [all_clocks]
+set clock_edge [expr { [info exists ::env(PROBE_CLOCK_SLEW)] ? $::env(PROBE_CLOCK_SLEW) : 0 }]
+set_input_transition $clock_edge [get_ports clk]
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay

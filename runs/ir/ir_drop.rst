@@ -154,3 +154,18 @@ Flat, 1.25 x                              2.359% (u_engine_1)   2.764% (u_engine
 The top passes its 2.0% share on both rails and the flat sum passes 3%. The worst drops are
 again at the engines' pins. ``marina_csum_ir.png`` is now the map of run 19t, at 0 to 14 mV, and
 ``csum_engine_ir.png`` is unchanged.
+
+Release run 22
+--------------
+
+The release top (run 22), on the same grid, read in its sign-off and ``check-ir-flat``:
+
+========================================  ====================  ==========================
+Level                                     Worst VDD             Worst VSS
+========================================  ====================  ==========================
+Top, 280.9 mW                             11.5 mV (1.64%)       13.5 mV (1.93%)
+Engine                                    1.740 mV              1.951 mV
+Flat, 1.25 x                              2.359% (u_engine_1)   2.764% (u_engine_0)
+========================================  ====================  ==========================
+
+``marina_csum_ir.png`` is now the map of run 22, at 0 to 14 mV.
