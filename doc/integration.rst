@@ -231,7 +231,7 @@ both                  as below                      Also clears the divider, so 
 For a joint reset you must hold ``rst_n`` low for at least 8 ``clk`` cycles, and keep
 ``s_axil_aresetn`` low for at least 4 ``s_axil_aclk`` cycles after ``rst_n`` rises, because the
 AXI4-Lite domain needs clock edges after the divider restarts (Marina-CSUM interface, section
-Resets). ``s_axil_aclk`` is 0 from the second ``clk`` edge that samples both resets low, and rises
+Resets). ``s_axil_aclk`` is 0 from the third ``clk`` edge that samples both resets low, and rises
 again at the second ``clk`` edge that samples either of them high. After ``s_axil_aresetn``
 rises, the AXI4-Lite ready outputs stay 0 at the first two ``s_axil_aclk`` edges.
 

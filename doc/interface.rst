@@ -303,7 +303,9 @@ The slave takes one read and one write at a time. It takes the write address and
 either order or together. A write is performed one ``s_axil_aclk`` cycle after both have been
 taken, and ``bvalid`` rises at that edge. A read is performed one cycle after its address is
 taken, or two when a write is performed in that cycle, and ``rvalid`` rises at that edge. Each
-ready output stays 0 from its handshake until the B or R handshake of that access. A read sees
+ready output stays 0 from its handshake until the B or R handshake of that access. From the
+third ``s_axil_aclk`` edge after ``s_axil_aresetn`` rises, each ready output is 1 whenever its
+channel holds no access. A read sees
 every write whose last AW or W handshake was at or before its AR handshake. With ``bready`` and
 ``rready`` held high, every request is answered within 16 ``s_axil_aclk`` cycles of its last
 address or data handshake.
@@ -336,21 +338,23 @@ Resets
 
 Both resets are active low and synchronous. No port takes a transfer while the logic behind it is
 in reset, so ``tready``, the result ``valid`` outputs and the AXI4-Lite ready outputs are 0 then.
-Each port can take a transfer in the first cycle after its reset ends.
+Each stream port can take a beat in the first cycle after ``rst_n`` ends.
 
 ==================  ========================  ==================
 Reset               Minimum length            What it alone does
 ==================  ========================  ==================
-``rst_n``           8 ``clk`` cycles          Clears the datapath, the engines, the reorder buffers and the counters. Frames and words in flight are lost, and a row write not yet written to its context is dropped. ``s_axil_aclk`` keeps running and the AXI4-Lite registers keep their values. Context rows are not cleared.
-``s_axil_aresetn``  4 ``s_axil_aclk`` cycles  Clears the AXI4-Lite slave and its registers. ``CTRL`` returns to 3, and a row write that the engine has not yet accepted is dropped. Requests in progress get no response. The datapath runs on.
+``rst_n``           8 ``clk`` cycles          Clears the datapath, the engines, the reorder buffers and the counters. Frames and words in flight are lost, and a row write not yet written to its context is dropped and ``CTX_CMD`` reads 0 after the reset. ``s_axil_aclk`` keeps running and the AXI4-Lite registers keep their values. Context rows are not cleared.
+``s_axil_aresetn``  4 ``s_axil_aclk`` cycles  Clears the AXI4-Lite slave and its registers. ``CTRL`` returns to 3 at the first ``s_axil_aclk`` edge that samples it low, and frames accepted after that edge, or after a joint reset, use 3 until ``CTRL`` is written. A row write that the engine has not yet accepted is dropped. Requests in progress get no response. A request whose performing edge samples ``s_axil_aresetn`` low gets no response and has no effect. The counters keep their counts. The datapath runs on.
 ==================  ========================  ==================
 
 A reset of one domain alone never stops ``s_axil_aclk`` or moves its phase. When both resets are
-low, ``s_axil_aclk`` stops. It is 0 from the second ``clk`` edge that samples both resets low, and
+low, ``s_axil_aclk`` stops. It is 0 from the third ``clk`` edge that samples both resets low, and
 it rises again at the second ``clk`` edge that samples either of them high. For a joint reset hold
 ``rst_n`` low for at least 8 ``clk`` cycles, and keep ``s_axil_aresetn`` low for at least 4
 ``s_axil_aclk`` cycles after ``rst_n`` rises, because the AXI4-Lite domain needs clock edges to
-reset. After ``s_axil_aresetn`` rises, the AXI4-Lite ready outputs stay 0 at the first two
+reset. The AXI4-Lite outputs are 0 from the third ``clk`` edge that samples both resets low, or
+from the first ``s_axil_aclk`` edge that samples ``s_axil_aresetn`` low if that comes first.
+After ``s_axil_aresetn`` rises, the AXI4-Lite ready outputs stay 0 at the first two
 ``s_axil_aclk`` edges with ``s_axil_aresetn`` high and may be 1 from the third.
 
 Test vector files

@@ -64,14 +64,25 @@ Dispatch grants both ports in the same cycle. A frame with a context region goes
 that owns the context, which is engine ``ctx_id[1:0]``, with the context at row ``ctx_id[9:2]``.
 Ownership is static, so all frames of one context pass through one engine in arrival order.
 Every other frame goes to the least-loaded engine that has a free staging slot and a free
-descriptor entry and is neither taking a frame from the other port nor reserved for it. An
-engine without a free slot or descriptor entry is skipped, not waited for. Load is counted in
-64-byte staging slots, 128 for each engine, one taken for each beat whatever its byte count and
-returned when the engine has read or skipped both of its words. The counts that rank the engines
-already include every grant of the previous cycle. Descriptor entries are counted the same way,
-16 for each engine. A frame with an owner waits for its engine and for a free slot and
-descriptor entry there. Every frame waits for free reorder entries, and for nothing else. An
-engine never stalls beats, because the top sends none without a credit.
+descriptor entry and is not taking a frame from the other port. An engine without a free slot
+or descriptor entry is skipped, not waited for. Load is counted in 64-byte staging slots, 128
+for each engine, one taken for each beat whatever its byte count and returned when the engine
+has read or skipped both of its words. The counts that rank the engines already include every
+grant of the previous cycle. Descriptor entries are counted the same way, 16 for each engine.
+Both ports can send a beat to one engine in the same cycle, so a port is granted a slot only
+while at least two are free, and a descriptor entry likewise. A frame with an owner is sent to
+its engine even while that engine takes a frame from the other port. Every frame waits for free
+reorder entries, and for nothing else beyond the store described next. An engine never stalls
+beats, because the top sends none without a credit.
+
+An engine takes whole frames, one at a time. In front of each engine the crossbar has a store of
+two beats for each port. A beat that its engine cannot take at once, because the engine is
+taking the other port's frame, waits there, and a port whose two entries at that engine are full
+waits until the engine turns to its frame. An idle engine takes the two ports' frames in turn. When
+port 0's frame without an owner and port 1's owner frame reach an idle engine in the same cycle,
+port 0's goes first. A beat for an idle engine with an empty store passes straight through, so
+the store adds no cycle to the latency below. Dispatch decides each engine's beat and store
+writes at the grant, and the crossbar applies them two cycles later on the data.
 
 The crossbar carries each port's beats to its engine through a pipeline stage along the spine.
 The ingress packs ``tkeep`` into a byte count, taking it as contiguous ones from lane 0, and
@@ -112,8 +123,10 @@ Throughput
 Four engines read 4 x 32 = 128 bytes per cycle. A 400 Gb/s port at 1.0625 GHz needs
 400e9 / 8 / 1.0625e9 = 47.06 bytes per cycle, so both ports take 94.1 bytes per cycle, 74% of
 the engines' rate. Each ingress port takes a beat every cycle, 64 bytes per cycle, and the
-staging ring absorbs the difference. The block sustains 400G on both ports as long as the
-traffic is spread over the engines.
+staging ring absorbs the difference. The block sustains 400G on both ports at every frame size
+that one beat a cycle and one result word a cycle allow, as long as the traffic is spread over
+the engines. Spread means that each frame's context is drawn evenly and
+at random over the four engines, on each port independently.
 
 The requirements give 32 bytes per cycle (272 Gb/s) for a single context on one engine, and
 this RTL falls far short of it. Because there is no data bypass of the merged row, the next
@@ -131,10 +144,17 @@ It prints the rates as ``FIGURE single_context_64_bytes_per_cycle`` and
 ``FIGURE single_context_1500_bytes_per_cycle``.
 
 Short frames cost more, because an engine reads whole 32-byte words. On a 400G link a frame of
-L bytes occupies L + 20 byte times with preamble and gap. The worst case is a 65-byte frame.
-Each port then brings 47.06 / 85 = 0.554 frames per cycle, each read in 3 cycles, so both ports
-need 3.32 of the 4 engine cycles available per cycle. An engine therefore has about 0.6 cycles
-to spare per frame at that size, and must start reading the next frame without a gap.
+L bytes occupies L + 20 byte times with preamble and gap. Frames of 65 to 74 bytes take two
+beats, so a port carries them at one beat a cycle, below 400G line rate. The worst case for the
+engines is therefore a 65-byte frame at 0.5 frames per cycle on each port, each read in 3
+cycles, so both ports need 3 of the 4 engine cycles available per cycle. An engine then has
+about 1 cycle to spare per frame, and must start reading the next frame without a gap.
+
+When the two ports send to one engine, the port that comes second waits for the other port's
+frame. With 80-byte frames a port needs 0.94 beats a cycle for line rate, so it can lose only
+6% of its cycles. The two-beat stores in front of each engine let a port send on while its
+frame waits for the engine, so it loses no cycle while the other port's frame is two beats or
+fewer.
 
 Results retire at one word per cycle on each port. A frame that reserves w words keeps up with
 a 400G port down to 47.06 w - 20 bytes, so frames with one digest word reach line rate from 75
@@ -149,10 +169,11 @@ frames, which an engine reads at one every two cycles.
 Pipeline and latency
 ~~~~~~~~~~~~~~~~~~~~
 
-A 64-byte frame on idle engines must retire within 24 cycles of its last beat. Latency is
-counted from the cycle in which the last beat is accepted to the cycle in which the frame's
-last result word is first valid at its port, with ``ready`` held high. The table below is the
-planned budget of 20 cycles.
+A 64-byte frame on idle engines must retire within 24 cycles of its last beat. The bound is for
+a frame whose engine takes no other frame first. A frame that waits for another frame on its
+engine is later by that wait. Latency is counted in ``clk`` edges, from the edge that accepts
+the last beat to the edge at which the last result word's valid rises, with ``ready`` held
+high. The table below is the planned budget of 20 cycles.
 
 ======================================================  ======
 Stage                                                   Cycles
@@ -253,6 +274,14 @@ engine takes, and still hold every register in reset for several edges. They als
 it with SLVERR. Four ``s_axil_aclk`` cycles clear a handshake in progress on any AXI4-Lite
 channel. After ``s_axil_aresetn`` rises, the ready outputs stay 0 at the first two
 ``s_axil_aclk`` edges with ``s_axil_aresetn`` high and may be 1 from the third.
+
+The AXI4-Lite outputs come from ``clk`` registers that load at the ``clk`` edge that raises
+``clk_lite`` and clear at every ``clk`` edge while the divider is held, so a joint reset clears
+them although it stops ``clk_lite``. They are 0 from the third ``clk`` edge that samples both
+resets low. ``CTRL`` reads as 3 for the frames while the synchronized ``s_axil_aresetn`` is low,
+so frames after a joint reset use 3 although ``ctrl_q`` is reset only when ``clk_lite`` restarts.
+Their paths to and from the AXI4-Lite ports take a full ``s_axil_aclk`` cycle, as multicycle
+paths whose reason the RTL asserts.
 
 The divider is cleared only while both resets are seen low in ``clk``, ``rst_n`` at its own register
 in the top (``reset_stage_q``) and ``s_axil_aresetn`` behind the synchronizer ``u_lite_reset_sync``,
@@ -611,11 +640,10 @@ gets its own digest word, with the index of its first field byte and its byte co
 A transmit frame whose inserted digest lies in the checksummed range gets a checksum over the
 inserted digest bytes, not over the bytes it arrived with.
 
-When both ports want the same owner engine, it takes their frames in turn. A priority bit for
-each engine decides a conflict in favour of the port that did not start the last frame there, and
-port 0 goes first after ``rst_n``. Once a port's head frame waits for its owner engine, it
-reserves the engine, and the other port starts no new frame there until that frame has started. A head frame therefore waits at most one frame of the
-other port.
+When both ports want the same owner engine, it takes their frames in turn. A bit for each engine
+decides in favour of the port that did not start the last frame there, and port 0 goes first
+after ``rst_n``. A port whose store at the engine is full waits for the other port's frame, so a
+head frame waits at most one frame of the other port.
 
 A frame longer than the staging ring (8 KB, 128 beats) streams through it. Its engine reads while
 the frame arrives and returns slots as it goes, so the port falls to the engine's 32 bytes per

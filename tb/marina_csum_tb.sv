@@ -166,6 +166,8 @@ module marina_csum_tb;
   int traffic_mode [2];
   int traffic_left [2];
   int virus_step [2];
+  int spread_len = 80;
+  int spread_turn [2][4];
   frame_c virus_sent [$];
   int port_ctx [2][$];
   stream_c streams [1024];
@@ -189,6 +191,15 @@ module marina_csum_tb;
   bit core_reset_acted = 1'b0;
   bit lite_reset_acted = 1'b0;
   bit design_checks_on = 1'b0;
+  longint lite_reset_edge = -1;
+
+  // AXI4-Lite outputs through a joint reset
+  bit quiet_armed = 1'b0;
+  bit quiet_on = 1'b0;
+  longint quiet_from = 0;
+  int quiet_edges = 0;
+  int quiet_bad = 0;
+  int quiet_after = 0;
 
   // Previous falling-edge samples: what the rising edge between saw
   bit q_rst_n = 1'b0;
@@ -256,6 +267,7 @@ module marina_csum_tb;
       traffic_mode[port] = 0;
       traffic_left[port] = 0;
       virus_step[port] = 0;
+      spread_turn[port] = '{0, 0, 0, 0};
       window_bytes[port] = 0;
       window_beats[port] = 0;
       window_frames[port] = 0;
@@ -426,6 +438,7 @@ module marina_csum_tb;
   localparam int MODE_VIRUS = 2;
   localparam int MODE_PLAIN64 = 3;
   localparam int MODE_RANDOM = 4;
+  localparam int MODE_SPREAD = 5;
 
   function automatic bit streams_ready(int port);
     if (port_ctx[port].size() == 0)
@@ -457,6 +470,21 @@ module marina_csum_tb;
       end
       MODE_PLAIN64: begin
         return plain_frame(port, 64, verify, 50);
+      end
+
+      // Opening region past the frame end, so one checksum word and one skip word a frame
+      // The engine is drawn at random and its contexts are taken in turn, as if the port had
+      // far more contexts than were seeded, so no frame waits for its own row's write-back.
+      MODE_SPREAD: begin
+        int engine = rnd_range(0, 3);
+        int ctx = port_ctx[port][engine + 4 * (spread_turn[port][engine] % (port_ctx[port].size() / 4))];
+        int crc_start = rnd_range(14, spread_len - 1);
+        frame_c f = new_frame(port, spread_len);
+        spread_turn[port][engine]++;
+        f.desc = make_desc(verify, 1'b1, 1'b0, 1'b1, 14, 30, 0, crc_start, 16'(rnd()), ctx,
+                           spread_len - crc_start + rnd_range(1, 2000));
+        f.label = $sformatf("ctx%0d spread", ctx);
+        return f;
       end
       MODE_RANDOM: begin
         frame_c f;
@@ -720,6 +748,7 @@ module marina_csum_tb;
         fail($sformatf("AXI4-Lite outputs not idle in reset (awready %0d wready %0d arready %0d bvalid %0d rvalid %0d)",
                        s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid));
       if (!lite_in_reset) begin
+        lite_reset_edge = cycle;
         ctrl_model = 2'b11;
         sel_model = 0;
         state_model = 32'hFFFFFFFF;
@@ -793,6 +822,59 @@ module marina_csum_tb;
       write_cur.t_perform = cycle;
     if (read_cur != null && s_axil_rvalid && !q_rvalid)
       read_cur.t_perform = cycle;
+  endfunction
+
+  // AXI4-Lite outputs through an armed joint reset
+  function automatic void joint_reset_watch(bit lite_rise);
+    if (!quiet_armed)
+      return;
+
+    // Start at the third clk edge with both resets low, or at an earlier s_axil_aclk edge in reset
+    if (!quiet_on && quiet_after == 0 && !q_aresetn && (both_low_cycles >= 3 || lite_rise)) begin
+      quiet_on = 1;
+      quiet_from = cycle;
+      quiet_edges = 0;
+      quiet_bad = 0;
+      if (lite_rise)
+        $display("[%0d] joint reset: AXI4-Lite outputs watched from the first s_axil_aclk edge with s_axil_aresetn low",
+                 cycle);
+      else
+        $display("[%0d] joint reset: AXI4-Lite outputs watched from the third clk edge with both resets low", cycle);
+    end
+
+    // Check every output while the edge just passed saw s_axil_aresetn low
+    if (quiet_on && !q_aresetn) begin
+      quiet_edges++;
+      if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0 || s_axil_bvalid !== 1'b0 ||
+          s_axil_rvalid !== 1'b0 || s_axil_bresp !== 2'b00 || s_axil_rresp !== 2'b00 || s_axil_rdata !== 32'h0) begin
+        if (quiet_bad == 0)
+          fail($sformatf("AXI4-Lite outputs in a joint reset, watched since cycle %0d: awready %0d wready %0d arready %0d bvalid %0d rvalid %0d bresp %0d rresp %0d rdata %08h, all must be 0",
+                         quiet_from, s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid,
+                         s_axil_rvalid, s_axil_bresp, s_axil_rresp, s_axil_rdata));
+        quiet_bad++;
+      end
+      return;
+    end
+    if (quiet_on) begin
+      quiet_on = 0;
+      quiet_after = 0;
+      $display("[%0d] joint reset: AXI4-Lite outputs not 0 at %0d of %0d clk edges up to the release of s_axil_aresetn",
+               cycle, quiet_bad, quiet_edges);
+    end
+
+    // Check the readies that the first two s_axil_aclk edges after the release sample
+    if (lite_rise && q_aresetn && quiet_edges > 0) begin
+      quiet_after++;
+      if (q_awready || q_wready || q_arready)
+        fail($sformatf("AXI4-Lite readies at s_axil_aclk edge %0d after s_axil_aresetn rose: awready %0d wready %0d arready %0d, expected 0",
+                       quiet_after, q_awready, q_wready, q_arready));
+      if (quiet_after == 2) begin
+        $display("[%0d] joint reset: readies checked at the first two s_axil_aclk edges after the release", cycle);
+        quiet_armed = 0;
+        quiet_after = 0;
+        quiet_edges = 0;
+      end
+    end
   endfunction
 
   // AXI4-Lite drive after a clk_lite edge
@@ -956,6 +1038,7 @@ module marina_csum_tb;
 
     // AXI4-Lite edge
     lite_rise = s_axil_aclk && !q_aclk && cycle > 2;
+    joint_reset_watch(lite_rise);
     if (lite_rise)
       lite_edge();
 
@@ -1550,7 +1633,65 @@ module marina_csum_tb;
         if (per_frame > 6.0)
           fail($sformatf("frames of four contexts on one engine took %.2f cycles each, bound 6", per_frame));
       end
+
+      // Line rate on both ports with contexts spread over the engines
+      pick_contexts(16);
+      seed_port_contexts(0);
+      seed_port_contexts(1);
+      spread_rate(80, 1000);
+      spread_rate(140, 1000);
       check_counters("small");
+    endtask
+
+    // Frames of one length on both ports, each opening a digest on a random engine
+    // A 400G port brings a frame of L bytes every (L + 20) / 47.06 cycles, counting preamble and gap.
+    static task automatic spread_rate(int len, int frames);
+      int warm_up = 64;
+      longint base [2];
+      longint start [2];
+      longint finish [2];
+      longint limit;
+      real bound = real'(frames) * real'(len + 20) / 47.06;
+      real ratio = 0.0;
+      spread_len = len;
+      res_ready_pct = '{100, 100};
+      base = frames_in;
+      start = '{-1, -1};
+      finish = '{-1, -1};
+      set_traffic(MODE_SPREAD, warm_up + frames + 16);
+      $display("[%0d] small: %0d-byte frames on both ports, contexts spread, %0d after %0d to warm up", cycle, len,
+               frames, warm_up);
+
+      // Time the first beats of frames warm_up and warm_up + frames on each port
+      limit = cycle + 8 * frames + 2000;
+      while ((finish[0] < 0 || finish[1] < 0) && cycle < limit) begin
+        @(tick);
+        for (int port = 0; port < 2; port++) begin
+          if (start[port] < 0 && frames_in[port] - base[port] >= warm_up)
+            start[port] = cycle;
+          if (finish[port] < 0 && frames_in[port] - base[port] >= warm_up + frames)
+            finish[port] = cycle;
+        end
+      end
+      set_traffic(MODE_SPREAD, 0);
+
+      // Compare each port with line rate
+      for (int port = 0; port < 2; port++) begin
+        longint cycles = finish[port] - start[port];
+        real port_ratio = (finish[port] < 0) ? 0.0 : bound / real'(cycles);
+        $display("[%0d] small: port %0d took %0d cycles for %0d frames of %0d bytes, line rate %.0f, %.3f of line rate",
+                 cycle, port, cycles, frames, len, bound, port_ratio);
+        if (finish[port] < 0)
+          fail($sformatf("port %0d: %0d-byte frames with spread contexts, %0d of %0d accepted after warm-up", port, len,
+                         frames_in[port] - base[port] - warm_up, frames));
+        else if (real'(cycles) > bound)
+          fail($sformatf("port %0d: %0d frames of %0d bytes with spread contexts took %0d cycles, 400G line rate allows %.0f",
+                         port, frames, len, cycles, bound));
+        if (port == 0 || port_ratio < ratio)
+          ratio = port_ratio;
+      end
+      $display("FIGURE spread_%0d_line_rate_ratio %.3f", len, ratio);
+      drain($sformatf("%0d-byte frames with spread contexts", len));
     endtask
 
     // Digests across segments
@@ -2510,6 +2651,122 @@ module marina_csum_tb;
       check_counters("reset_core");
     endtask
 
+    // Hold back the result words of a port for a check of their own
+    static task automatic collect_begin(int port);
+      collect[port] = 1;
+      collected[port].delete();
+    endtask
+
+    // Wait for count words, then a while for any extra, and count them for the counters
+    static task automatic collect_end(int port, int count, int timeout = 400);
+      longint limit = cycle + timeout;
+      while (collected[port].size() < count && cycle < limit)
+        @(tick);
+      wait_cycles(40);
+      collect[port] = 0;
+      foreach (collected[port][index])
+        count_word(port, collected[port][index]);
+    endtask
+
+    // Compare the words of one frame with the model, saying why they were expected
+    static function automatic void check_frame_words(frame_c f, bit [63:0] seen [$], string what);
+      if (seen == f.words)
+        return;
+      if (seen.size() == f.words.size()) begin
+        foreach (seen[index])
+          if (seen[index] !== f.words[index]) begin
+            fail($sformatf("%s: %0d-byte frame on port %0d gave word %0d %s, expected %s for CTRL %0d", what, f.len,
+                           f.port, index, word_text(seen[index]), word_text(f.words[index]), f.ctrl));
+            break;
+          end
+      end else
+        fail($sformatf("%s: %0d-byte frame on port %0d gave %0d result words, expected %0d for CTRL %0d", what, f.len,
+                       f.port, seen.size(), f.words.size(), f.ctrl));
+      foreach (f.words[index])
+        $display("  expected %016h %s", f.words[index], word_text(f.words[index]));
+      foreach (seen[index])
+        $display("  seen     %016h %s", seen[index], word_text(seen[index]));
+    endfunction
+
+    // CTRL write of 2 taken, and s_axil_aresetn low at the edge that would perform it
+    // One-byte frames run on both ports throughout, so each clk cycle around that edge is seen.
+    static task automatic cut_ctrl_write();
+      frame_c sent [2][$];
+      lite_req_c r;
+      longint target;
+      bit response = 0;
+      res_ready_pct = '{100, 100};
+      lite_check(REG_CTRL, 32'h3, 32'h3);
+      for (int port = 0; port < 2; port++) begin
+        collect_begin(port);
+        for (int index = 0; index < 40; index++) begin
+          frame_c f = new_frame(port, 1);
+          f.desc = make_desc(port == 1, 1'b1, 1'b0, 1'b0, 0, 0, 0, 0, 16'(rnd()), 0, 0);
+          f.label = "one byte around a cut CTRL write";
+          model_frame(f, 2'b11);
+          sent[port].push_back(f);
+          send(f);
+        end
+      end
+      while (frames_in[0] < 8)
+        @(tick);
+
+      // Drop s_axil_aresetn right after the edge that takes AW and W
+      r = post_write(REG_CTRL, 32'h2);
+      while (write_cur != r || !s_axil_awvalid)
+        @(tick);
+      aresetn_req = 1'b0;
+      wait_lite_rises(1);
+      if (!r.addr_done || !r.data_done)
+        fail("bench: CTRL write not taken at the edge before s_axil_aresetn fell");
+      $display("[%0d] reset_lite: CTRL write of 2 taken at %0d, s_axil_aresetn low from the next s_axil_aclk edge",
+               cycle, r.t_accept);
+
+      // Hold the reset 4 s_axil_aclk cycles and watch for a B response
+      target = lite_rises + 4;
+      while (lite_rises < target) begin
+        @(tick);
+        response |= s_axil_bvalid;
+      end
+      aresetn_req = 1'b1;
+      target = lite_rises + 4;
+      while (lite_rises < target) begin
+        @(tick);
+        response |= s_axil_bvalid;
+      end
+      $display("[%0d] reset_lite: s_axil_aclk edge %0d sampled s_axil_aresetn low, held 4 s_axil_aclk cycles", cycle,
+               lite_reset_edge);
+      if (response)
+        fail("CTRL write whose performing edge sampled s_axil_aresetn low got a B response");
+      lite_check(REG_CTRL, 32'h3, 32'h3);
+
+      // Check that every frame used CTRL 3, before and after that edge
+      for (int port = 0; port < 2; port++) begin
+        int wrong = 0;
+        collect_end(port, sent[port].size());
+        foreach (sent[port][index]) begin
+          frame_c f = sent[port][index];
+          if (index >= collected[port].size()) begin
+            fail($sformatf("port %0d: one-byte frame %0d of %0d around the cut CTRL write got no result word", port,
+                           index, sent[port].size()));
+            break;
+          end
+          if (collected[port][index] !== f.words[0]) begin
+            wrong++;
+            fail($sformatf("port %0d: one-byte frame accepted at offset %0d from the s_axil_aclk edge that sampled s_axil_aresetn low, where the CTRL write of 2 would have been performed, gave %s, expected %s for CTRL 3",
+                           port, f.t_first - lite_reset_edge, word_text(collected[port][index]),
+                           word_text(f.words[0])));
+          end
+        end
+        if (collected[port].size() > sent[port].size())
+          fail($sformatf("port %0d: %0d result words for %0d one-byte frames", port, collected[port].size(),
+                         sent[port].size()));
+        $display("[%0d] reset_lite: port %0d, %0d one-byte frames from %0d to %0d around the reset edge, %0d not as for CTRL 3",
+                 cycle, port, sent[port].size(), sent[port][0].t_first - lite_reset_edge,
+                 sent[port][sent[port].size() - 1].t_first - lite_reset_edge, wrong);
+      end
+    endtask
+
     // AXI4-Lite reset alone, mid-traffic, 4 s_axil_aclk cycles
     static task automatic test_reset_lite();
       bring_up();
@@ -2551,12 +2808,82 @@ module marina_csum_tb;
       end
       set_traffic(MODE_MIXED, 0);
       drain("reset_lite traffic");
+      cut_ctrl_write();
       check_counters("reset_lite");
+    endtask
+
+    // Power-on reset of both domains with a frame waiting on tx, CTRL never written
+    static task automatic power_on_frame();
+      frame_c f = new_frame(0, 45);
+      int accepted;
+      f.desc = make_desc(1'b1, 1'b1, 1'b0, 1'b0, 40, 40, 0, 0, 16'hF553, 0, 0);
+      f.label = "power-on";
+      model_frame(f, 2'b11);
+      quiet_armed = 1;
+      collect_begin(0);
+      send(f);
+      reset_both_domains(12, 0);
+      collect_end(0, 1);
+      lite_check(REG_ID, ID_VALUE);
+
+      // Check that tx took it at the second clk edge with rst_n high
+      accepted = int'(f.t_first);
+      $display("[%0d] reset_both: power-on frame accepted at %0d, rst_n sampled %0d %0d %0d at the edges up to it",
+               cycle, accepted, !reset_seen[(accepted - 2) % 256], !reset_seen[(accepted - 1) % 256],
+               !reset_seen[accepted % 256]);
+      if (f.t_first < 2 || !reset_seen[(accepted - 2) % 256] || reset_seen[(accepted - 1) % 256] ||
+          reset_seen[accepted % 256])
+        fail($sformatf("tx took the power-on frame at %0d, not in the first cycle after rst_n", accepted));
+      check_frame_words(f, collected[0], "power-on frame in the first cycle after rst_n, CTRL never written");
+      $display("[%0d] reset_both: power-on frame gave %0d words", cycle, collected[0].size());
+    endtask
+
+    // Joint reset with CTRL at 1, and an opening frame on tx in the first cycle after it
+    static task automatic joint_reset_frame();
+      int ctx = 4 * 60 + 1;
+      int core_cycles = rnd_range(8, 11);
+      bit [63:0] row;
+      frame_c f = new_frame(0, 64);
+      f.desc = make_desc(1'b0, 1'b1, 1'b0, 1'b1, 14, 30, 0, 0, 16'(rnd()), ctx, 8);
+      f.label = "after joint reset";
+      seed_context(ctx, 0, 1'b1, 0, 0, 32'hFFFFFFFF, 0);
+      row = ctx_row[ctx];
+      set_ctrl(2'b01);
+      lite_check(REG_CTRL, 32'h1, 32'h3);
+
+      // Drop both resets right after an s_axil_aclk edge
+      wait_aclk(1'b0);
+      quiet_armed = 1;
+      aresetn_req = 1'b0;
+      rst_n_req = 1'b0;
+      wait_cycles(2);
+      $display("[%0d] reset_both: joint reset from CTRL 1, rst_n low for %0d cycles", cycle, core_cycles);
+
+      // The core reset leaves context rows alone, so the seeded row still holds
+      ctx_row[ctx] = row;
+      ctx_known[ctx] = 1;
+      model_frame(f, 2'b11);
+      collect_begin(0);
+      send(f);
+      wait_cycles(core_cycles - 2);
+      rst_n_req = 1'b1;
+      wait_lite_rises(5);
+      aresetn_req = 1'b1;
+      wait_lite_rises(4);
+      collect_end(0, f.words.size());
+      lite_check(REG_CTRL, 32'h3, 32'h3);
+      $display("[%0d] reset_both: frame accepted at %0d, %0d cycles after the last edge with rst_n low, gave %0d words",
+               cycle, f.t_first, f.t_first - reset_last[reset_last.size() - 1], collected[0].size());
+      if (f.t_first - reset_last[reset_last.size() - 1] != 2)
+        fail($sformatf("tx took the frame after the joint reset at %0d, not in the first cycle after rst_n",
+                       f.t_first));
+      check_frame_words(f, collected[0], "opening frame in the first cycle after a joint reset from CTRL 1");
     endtask
 
     // Both resets from random states, and resets released during transfers between clocks
     static task automatic test_reset_both();
-      bring_up();
+      power_on_frame();
+      joint_reset_frame();
       pick_contexts(4);
       for (int iteration = 0; iteration < 8; iteration++) begin
         int core_cycles = (iteration % 2) ? 8 : rnd_range(8, 14);

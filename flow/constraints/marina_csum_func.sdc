@@ -74,6 +74,20 @@ set_input_delay -clock s_axil_aclk -min 0 $lite_inputs
 set_output_delay -clock s_axil_aclk -max 750 $lite_outputs
 set_output_delay -clock s_axil_aclk -min 0 $lite_outputs
 
+# Give the AXI4-Lite output registers a full s_axil_aclk cycle
+# They are clocked by clk so that a joint reset, which stops clk_lite, still
+# clears them. They load only at the clk edge that raises clk_lite and clear
+# only at edges of a divider clear before its last one, which the RTL asserts
+# (a_port_between, a_port_restart in csum_lite_regs). Their data therefore
+# changes once per s_axil_aclk cycle, on the edge that the master sees. They
+# are the only clk registers that drive these outputs or that these inputs
+# reach, besides the reset synchronizer, so the paths are named by clock: the
+# flow's scan swap replaces the registers and would leave a cell list empty.
+set_multicycle_path -setup 2 -start -from [get_clocks clk] -to $lite_outputs
+set_multicycle_path -hold 1 -start -from [get_clocks clk] -to $lite_outputs
+set_multicycle_path -setup 2 -end -from $lite_inputs -to [get_clocks clk]
+set_multicycle_path -hold 1 -end -from $lite_inputs -to [get_clocks clk]
+
 # Leave the divider's reset synchronizer untimed from its port
 # s_axil_aresetn changes after s_axil_aclk, which lags clk at the synchronizer
 # by the divider and its tree. The synchronizer's first stage may sample it

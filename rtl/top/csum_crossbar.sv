@@ -12,6 +12,8 @@ module csum_crossbar (
   input  logic [511:0] head_data [2],
   input  logic [116:0] head_desc [2],
   input  logic [3:0]   grant_engine [2],
+  input  logic [5:0]   engine_select [4],
+  input  logic [1:0]   store_write [4][2],
 
   output logic [3:0]   in_valid,
   output logic [3:0]   in_first,
@@ -26,7 +28,6 @@ module csum_crossbar (
   logic [BEAT-1:0] head_beat [2];
   logic [BEAT-1:0] spine_beat_q [2];
   logic [3:0]      cross_target_q [2];
-  logic [3:0]      spine_target_q [2];
   logic [1:0]      cross_clk;
   logic [1:0]      spine_clk;
   logic [1:0]      cross_valid;
@@ -72,56 +73,87 @@ module csum_crossbar (
     always_ff @(posedge clk) begin
       if (!core_rst_n) begin
         cross_target_q[p] <= 4'd0;
-        spine_target_q[p] <= 4'd0;
       end else begin
         cross_target_q[p] <= grant_engine[p];
-        spine_target_q[p] <= cross_target_q[p];
       end
     end
   end
 
-  // Select the port at each engine
-  // The one-hot AND-OR maps to one AO22 per bit, and an idle engine sees zeros.
-  // Each engine's valid has a register of its own, so that it can sit at the
-  // engine pin, away from the select's 638 loads.
+  // Feed each engine
+  // The dispatch decides each engine's beat and store writes at the grant.
+  // They follow the beat through the crossbar and spine stages here. The
+  // one-hot AND-OR maps to AO cells, and an idle engine sees zeros. Each
+  // engine's valid has a register of its own, so that it can sit at the
+  // engine pin, away from the select's loads.
   for (genvar e = 0; e < 4; e++) begin : g_engine
-    logic valid_q;
+    logic [5:0]      cross_select_q;
+    logic [5:0]      spine_select_q;
+    logic [1:0]      cross_write_q [2];
+    logic [1:0]      spine_write_q [2];
+    logic            valid_q;
+    logic [BEAT-1:0] entry_beat [2][2];
 
     always_ff @(posedge clk) begin
       if (!core_rst_n) begin
-        valid_q <= 1'b0;
+        cross_select_q   <= 6'd0;
+        spine_select_q   <= 6'd0;
+        cross_write_q[0] <= 2'd0;
+        cross_write_q[1] <= 2'd0;
+        spine_write_q[0] <= 2'd0;
+        spine_write_q[1] <= 2'd0;
+        valid_q          <= 1'b0;
       end else begin
-        valid_q <= cross_target_q[0][e] | cross_target_q[1][e];
+        cross_select_q   <= engine_select[e];
+        spine_select_q   <= cross_select_q;
+        cross_write_q[0] <= store_write[e][0];
+        cross_write_q[1] <= store_write[e][1];
+        spine_write_q[0] <= cross_write_q[0];
+        spine_write_q[1] <= cross_write_q[1];
+        valid_q          <= cross_select_q != 6'd0;
+      end
+    end
+
+    // Store the beats that wait
+    for (genvar p = 0; p < 2; p++) begin : g_port_store
+      for (genvar k = 0; k < 2; k++) begin : g_entry
+        logic            entry_clk;
+        logic [BEAT-1:0] entry_q;
+
+        csum_clock_gate u_entry_gate (
+          .clk         (clk),
+          .enable      (spine_write_q[p][k]),
+          .test_enable (scan_en),
+          .gated_clk   (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+          entry_q <= spine_beat_q[p];
+        end
+
+        assign entry_beat[p][k] = entry_q;
       end
     end
 
     assign in_valid[e]    = valid_q;
-    assign engine_beat[e] = ({BEAT{spine_target_q[0][e]}} & spine_beat_q[0])
-                          | ({BEAT{spine_target_q[1][e]}} & spine_beat_q[1]);
+    assign engine_beat[e] = ({BEAT{spine_select_q[0]}} & spine_beat_q[0])
+                          | ({BEAT{spine_select_q[1]}} & spine_beat_q[1])
+                          | ({BEAT{spine_select_q[2]}} & entry_beat[0][0])
+                          | ({BEAT{spine_select_q[3]}} & entry_beat[0][1])
+                          | ({BEAT{spine_select_q[4]}} & entry_beat[1][0])
+                          | ({BEAT{spine_select_q[5]}} & entry_beat[1][1]);
     assign in_first[e]    = engine_beat[e][BEAT-1];
     assign in_last[e]     = engine_beat[e][BEAT-2];
     assign in_count[e]    = engine_beat[e][BEAT-3 -: 7];
     assign in_data[e]     = engine_beat[e][BEAT-10 -: 512];
     assign in_desc[e]     = engine_beat[e][116:0];
-  end
 
-  // Check that no engine is sent two beats
-  logic [3:0] tx_targets;
-  logic [3:0] rx_targets;
-
-  assign tx_targets = spine_target_q[0];
-  assign rx_targets = spine_target_q[1];
-
-  a_one_beat: assert property (@(posedge clk) disable iff (!core_rst_n)
-    (tx_targets & rx_targets) == 4'd0);
-
-  // Check that each engine's beat select follows its valid
-  // Both come from the same grant through registers with the same reset, so
-  // an engine never has a port selected while its valid is low, and the
-  // selects must be 0 when the reset ends.
-  for (genvar e = 0; e < 4; e++) begin : g_check_engine
+    // Check that each engine's select follows its valid and stores no beat twice
     a_select_valid: assert property (@(posedge clk) disable iff (!core_rst_n)
-      in_valid[e] == (tx_targets[e] | rx_targets[e]));
+      in_valid[e] == (spine_select_q != 6'd0));
+
+    a_store_source: assert property (@(posedge clk) disable iff (!core_rst_n)
+      (spine_write_q[0] == 2'd0 || spine_select_q[0] == 1'b0)
+      && (spine_write_q[1] == 2'd0 || spine_select_q[1] == 1'b0));
   end
 
 endmodule

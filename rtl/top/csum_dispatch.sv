@@ -15,7 +15,9 @@ module csum_dispatch (
   input  logic [3:0] desc_free,
 
   output logic [1:0] grant,
-  output logic [3:0] grant_engine [2]
+  output logic [3:0] grant_engine [2],
+  output logic [5:0] engine_select [4],
+  output logic [1:0] store_write [4][2]
 );
 
   localparam int SLOTS    = 128;
@@ -28,22 +30,26 @@ module csum_dispatch (
   logic [3:0] desc_return_q;
   logic [1:0] busy_q;
   logic [3:0] busy_engine_q [2];
-  logic [3:0] reserved_q;
-  logic [3:0] reserved_port_q;
-  logic [3:0] priority_port_q;
   logic [5:0] order_q;
   logic [5:0] order_next;
   logic [3:0] ahead [4];
 
+  logic [1:0] serve_q [4];
+  logic [3:0] turn_q;
+  logic [1:0] stored_q [4][2];
+  logic [3:0] read_entry_q [2];
+  logic [3:0] write_entry_q [2];
+  logic [1:0] entry_last_q [4][2];
+
   logic [3:0] slot_open;
   logic [3:0] desc_open;
+  logic [3:0] room [2];
   logic [3:0] held_by [2];
   logic [3:0] open_to [2];
   logic [1:0] start;
   logic [1:0] continuing;
   logic [3:0] want [2];
   logic [1:0] owner_ready;
-  logic       port0_yields;
   logic [3:0] pick0;
   logic [3:0] pick1_any;
   logic [3:0] pick1_without [4];
@@ -52,9 +58,8 @@ module csum_dispatch (
   logic [3:0] granted_rx;
   logic [3:0] granted [2];
   logic [3:0] started [2];
-  logic [3:0] waiting [2];
-  logic [3:0] slot_add;
-  logic [3:0] desc_add;
+  logic [1:0] slot_add [4];
+  logic [1:0] desc_add [4];
   logic [8:0] slot_base [4];
 
   // Number the six engine pairs
@@ -89,27 +94,29 @@ module csum_dispatch (
     end
   end
 
-  // Find the engines each port may start on
+  // Find the engines each port may send to
+  // Both ports can send to one engine in the same cycle, so each credit keeps
+  // room for two. A port whose two store entries at an engine are full sends
+  // there only while the engine takes that port's frame, which frees one.
   for (genvar e = 0; e < 4; e++) begin : g_open
-    assign slot_open[e]  = ~slot_used_q[e][7];
-    assign desc_open[e]  = ~desc_used_q[e][4];
-    assign held_by[0][e] = (busy_q[0] & busy_engine_q[0][e]) | (reserved_q[e] & ~reserved_port_q[e]);
-    assign held_by[1][e] = (busy_q[1] & busy_engine_q[1][e]) | (reserved_q[e] & reserved_port_q[e]);
-    assign open_to[0][e] = slot_open[e] & desc_open[e] & ~held_by[1][e];
-    assign open_to[1][e] = slot_open[e] & desc_open[e] & ~held_by[0][e];
+    assign slot_open[e]  = (slot_used_q[e] < 8'(SLOTS - 1));
+    assign desc_open[e]  = (desc_used_q[e] < 5'(DESCS - 1));
+    assign room[0][e]    = (stored_q[e][0] != 2'd2) | serve_q[e][0];
+    assign room[1][e]    = (stored_q[e][1] != 2'd2) | serve_q[e][1];
+    assign held_by[0][e] = busy_q[0] & busy_engine_q[0][e];
+    assign held_by[1][e] = busy_q[1] & busy_engine_q[1][e];
+    assign open_to[0][e] = slot_open[e] & desc_open[e] & room[0][e] & ~held_by[1][e];
+    assign open_to[1][e] = slot_open[e] & desc_open[e] & room[1][e] & ~held_by[0][e];
   end
 
   // Qualify the head beats
   for (genvar p = 0; p < 2; p++) begin : g_head
     assign start[p]       = head_valid[p] & head_first[p] & head_reorder_ok[p];
-    assign continuing[p]  = head_valid[p] & ~head_first[p] & ((busy_engine_q[p] & slot_open) != 4'd0);
+    assign continuing[p]  = head_valid[p] & ~head_first[p]
+                          & ((busy_engine_q[p] & slot_open & room[p]) != 4'd0);
     assign want[p]        = 4'b0001 << head_owner[p];
-    assign owner_ready[p] = start[p] & head_owned[p] & ((want[p] & open_to[p]) != 4'd0);
+    assign owner_ready[p] = start[p] & head_owned[p] & ((want[p] & slot_open & desc_open & room[p]) != 4'd0);
   end
-
-  // Alternate owner conflicts
-  assign port0_yields = owner_ready[0] & owner_ready[1] & (head_owner[0] == head_owner[1])
-                      & priority_port_q[head_owner[0]];
 
   // Grant port 0
   assign pick0 = least_loaded(open_to[0], ahead);
@@ -118,7 +125,7 @@ module csum_dispatch (
     if (continuing[0]) begin
       granted_tx = busy_engine_q[0];
     end else if (start[0] & head_owned[0]) begin
-      granted_tx = (owner_ready[0] & ~port0_yields) ? want[0] : 4'd0;
+      granted_tx = owner_ready[0] ? want[0] : 4'd0;
     end else if (start[0]) begin
       granted_tx = pick0;
     end else begin
@@ -128,7 +135,8 @@ module csum_dispatch (
 
   // Grant port 1 after port 0
   // Port 1's least-loaded choice is prepared for every engine port 0 might
-  // take, so only a one-hot select follows port 0's grant.
+  // take, so only a one-hot select follows port 0's grant. An owner frame may
+  // go to the engine that port 0 takes, through the store.
   assign pick1_any = least_loaded(open_to[1], ahead);
 
   for (genvar k = 0; k < 4; k++) begin : g_pick1
@@ -146,7 +154,7 @@ module csum_dispatch (
     if (continuing[1]) begin
       granted_rx = busy_engine_q[1];
     end else if (start[1] & head_owned[1]) begin
-      granted_rx = (owner_ready[1] & ((want[1] & granted_tx) == 4'd0)) ? want[1] : 4'd0;
+      granted_rx = owner_ready[1] ? want[1] : 4'd0;
     end else if (start[1]) begin
       granted_rx = pick1;
     end else begin
@@ -162,10 +170,9 @@ module csum_dispatch (
   assign grant_engine[0] = granted[0];
   assign grant_engine[1] = granted[1];
 
-  // Lock each port to its engine until the last beat
-  for (genvar p = 0; p < 2; p++) begin : g_lock
+  // Track each port's frame until its last beat
+  for (genvar p = 0; p < 2; p++) begin : g_busy
     assign started[p] = granted[p] & {4{head_first[p]}};
-    assign waiting[p] = want[p] & {4{start[p] & head_owned[p] & ~grant[p]}};
 
     always_ff @(posedge clk) begin
       if (!core_rst_n) begin
@@ -178,36 +185,112 @@ module csum_dispatch (
     end
   end
 
-  // Reserve an engine for a waiting owner frame
-  for (genvar e = 0; e < 4; e++) begin : g_reserve
+  // Feed each engine one frame at a time
+  // This is the engine side of the crossbar, decided here at the grant and
+  // replayed two cycles later on the data. An engine takes whole frames in
+  // turn from the two ports. A beat that its engine does not take at once
+  // waits in one of two store entries per port, and a beat on an idle engine
+  // with an empty store passes straight through, as before.
+  for (genvar e = 0; e < 4; e++) begin : g_feed
+    logic [1:0] arrive;
+    logic [1:0] waiting;
+    logic [1:0] offer;
+    logic       plain_first;
+    logic [1:0] take;
+    logic [1:0] from_store;
+    logic [1:0] to_store;
+    logic       take_last;
+    logic [1:0] serve_next;
+
+    assign arrive[0]  = granted[0][e];
+    assign arrive[1]  = granted[1][e];
+    assign waiting[0] = stored_q[e][0] != 2'd0;
+    assign waiting[1] = stored_q[e][1] != 2'd0;
+    assign offer      = waiting | arrive;
+
+    // Pick the port
+    // Port 1 sends only an owner frame to the engine that port 0's frame
+    // without an owner chose in the same cycle, and that frame goes second.
+    // Otherwise an idle engine takes the two ports in turn.
+    assign plain_first = arrive[0] & ~waiting[0] & head_first[0] & ~head_owned[0];
+
+    always_comb begin
+      if (serve_q[e] != 2'b00) begin
+        take = serve_q[e] & offer;
+      end else if (offer[0] && (!offer[1] || !turn_q[e] || plain_first)) begin
+        take = 2'b01;
+      end else if (offer[1]) begin
+        take = 2'b10;
+      end else begin
+        take = 2'b00;
+      end
+    end
+
+    assign from_store = take & waiting;
+    assign to_store   = arrive & ~(take & ~waiting);
+    assign take_last  = take[0] ? (waiting[0] ? entry_last_q[e][0][read_entry_q[0][e] ? 1 : 0] : head_last[0])
+                                : (waiting[1] ? entry_last_q[e][1][read_entry_q[1][e] ? 1 : 0] : head_last[1]);
+
+    // Hold the port until the frame's last beat
+    always_comb begin
+      serve_next = serve_q[e];
+      if (take != 2'b00) begin
+        serve_next = take_last ? 2'b00 : take;
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (!core_rst_n) begin
-        reserved_q[e]      <= 1'b0;
-        reserved_port_q[e] <= 1'b0;
-        priority_port_q[e] <= 1'b0;
+        serve_q[e] <= 2'b00;
+        turn_q[e]  <= 1'b0;
       end else begin
-        if (reserved_q[e]) begin
-          if (started[reserved_port_q[e]][e]) begin
-            reserved_q[e] <= 1'b0;
-          end
-        end else if (waiting[0][e] | waiting[1][e]) begin
-          reserved_q[e]      <= 1'b1;
-          reserved_port_q[e] <= waiting[0][e] ? (waiting[1][e] & priority_port_q[e]) : 1'b1;
-        end
-
-        if (started[0][e]) begin
-          priority_port_q[e] <= 1'b1;
-        end else if (started[1][e]) begin
-          priority_port_q[e] <= 1'b0;
+        serve_q[e] <= serve_next;
+        if (serve_q[e] == 2'b00 && take != 2'b00) begin
+          turn_q[e] <= take[0];
         end
       end
     end
+
+    // Track the store entries
+    // Each port's store at an engine is a two-entry queue.
+    for (genvar p = 0; p < 2; p++) begin : g_store
+      always_ff @(posedge clk) begin
+        if (!core_rst_n) begin
+          stored_q[e][p]      <= 2'd0;
+          write_entry_q[p][e] <= 1'b0;
+          read_entry_q[p][e]  <= 1'b0;
+        end else begin
+          stored_q[e][p] <= stored_q[e][p] - {1'b0, from_store[p]} + {1'b0, to_store[p]};
+          if (to_store[p]) begin
+            write_entry_q[p][e] <= ~write_entry_q[p][e];
+          end
+          if (from_store[p]) begin
+            read_entry_q[p][e] <= ~read_entry_q[p][e];
+          end
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (to_store[p]) begin
+          entry_last_q[e][p][write_entry_q[p][e] ? 1 : 0] <= head_last[p];
+        end
+      end
+
+      assign store_write[e][p] = {2{to_store[p]}} & (write_entry_q[p][e] ? 2'b10 : 2'b01);
+    end
+
+    // Select the engine's beat
+    // One-hot over port 0's and port 1's spine beat, then port 0's two
+    // entries and port 1's two entries.
+    assign engine_select[e] = {from_store[1] &  read_entry_q[1][e], from_store[1] & ~read_entry_q[1][e],
+                               from_store[0] &  read_entry_q[0][e], from_store[0] & ~read_entry_q[0][e],
+                               take[1] & ~waiting[1], take[0] & ~waiting[0]};
   end
 
   // Count slots and descriptors in use
   for (genvar e = 0; e < 4; e++) begin : g_credit
-    assign slot_add[e]  = granted[0][e] | granted[1][e];
-    assign desc_add[e]  = started[0][e] | started[1][e];
+    assign slot_add[e]  = {1'b0, granted[0][e]} + {1'b0, granted[1][e]};
+    assign desc_add[e]  = {1'b0, started[0][e]} + {1'b0, started[1][e]};
     assign slot_base[e] = {1'b0, slot_used_q[e]} - {8'd0, slot_return_q[e]};
 
     always_ff @(posedge clk) begin
@@ -215,24 +298,26 @@ module csum_dispatch (
         slot_used_q[e] <= 8'd0;
         desc_used_q[e] <= 5'd0;
       end else begin
-        slot_used_q[e] <= slot_base[e][7:0] + {7'd0, slot_add[e]};
-        desc_used_q[e] <= desc_used_q[e] - {4'd0, desc_return_q[e]} + {4'd0, desc_add[e]};
+        slot_used_q[e] <= slot_base[e][7:0] + {6'd0, slot_add[e]};
+        desc_used_q[e] <= desc_used_q[e] - {4'd0, desc_return_q[e]} + {3'd0, desc_add[e]};
       end
     end
   end
 
   // Order the engines by next-cycle load
   // Each pair is compared on the loads after this cycle's returns, prepared
-  // for every combination of this cycle's two possible grants, so the late
-  // grant only selects one of three results.
+  // for every difference of this cycle's grants, so the late grants only
+  // select one of five results.
   always_comb begin
     order_next = order_q;
     for (int i = 0; i < 4; i++) begin
       for (int j = i + 1; j < 4; j++) begin
         case ({slot_add[i], slot_add[j]})
-          2'b10:   order_next[pair_index(i, j)] = slot_base[i] <  slot_base[j];
-          2'b01:   order_next[pair_index(i, j)] = slot_base[i] <= slot_base[j] + 9'd1;
-          default: order_next[pair_index(i, j)] = slot_base[i] <= slot_base[j];
+          4'b0000, 4'b0101, 4'b1010: order_next[pair_index(i, j)] = slot_base[i] <= slot_base[j];
+          4'b0001, 4'b0110:          order_next[pair_index(i, j)] = slot_base[i] <= slot_base[j] + 9'd1;
+          4'b0010:                   order_next[pair_index(i, j)] = slot_base[i] <= slot_base[j] + 9'd2;
+          4'b0100, 4'b1001:          order_next[pair_index(i, j)] = slot_base[i] <  slot_base[j];
+          default:                   order_next[pair_index(i, j)] = slot_base[i] + 9'd2 <= slot_base[j];
         endcase
       end
     end
@@ -278,8 +363,11 @@ module csum_dispatch (
     a_desc_return: assert property (@(posedge clk) disable iff (!core_rst_n)
       !desc_return_q[e] || descs != 5'd0);
 
-    a_one_port: assert property (@(posedge clk) disable iff (!core_rst_n)
-      !(granted_tx[e] && granted_rx[e]));
+    a_store_range: assert property (@(posedge clk) disable iff (!core_rst_n)
+      stored_q[e][0] <= 2'd2 && stored_q[e][1] <= 2'd2);
+
+    a_one_beat: assert property (@(posedge clk) disable iff (!core_rst_n)
+      (engine_select[e] & (engine_select[e] - 6'd1)) == 6'd0);
   end
 
   for (genvar p = 0; p < 2; p++) begin : g_check_port
@@ -289,9 +377,9 @@ module csum_dispatch (
 
     assign engines     = granted[p];
     assign other_holds = start[p] & head_owned[p] & ~grant[p]
-                       & (((held_by[1 - p] | granted[1 - p]) & want[p]) != 4'd0);
+                       & ((~room[p] & want[p]) != 4'd0);
 
-    // Count cycles that the other port keeps a waiting owner frame off its engine
+    // Count cycles that the other port keeps a waiting owner frame out of a full store
     always_ff @(posedge clk) begin
       if (!core_rst_n || grant[p]) begin
         owner_wait_q <= 10'd0;

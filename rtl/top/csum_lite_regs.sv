@@ -7,6 +7,8 @@ module csum_lite_regs (
   input  logic        rst_n,
   input  logic        reset_stage_n,
   input  logic        core_rst_n,
+  input  logic        lite_stop,
+  input  logic        lite_reset_synced,
 
   input  logic        s_axil_aresetn,
   input  logic [11:0] s_axil_awaddr,
@@ -66,9 +68,22 @@ module csum_lite_regs (
   logic        arready_q;
   logic        bvalid_q;
   logic        rvalid_q;
+  logic        port_awready_q;
+  logic        port_wready_q;
+  logic        port_arready_q;
+  logic        port_bvalid_q;
+  logic        port_rvalid_q;
   logic [1:0]  bresp_q;
   logic [1:0]  rresp_q;
   logic [31:0] rdata_q;
+  logic        awready_next;
+  logic        wready_next;
+  logic        arready_next;
+  logic [1:0]  bresp_next;
+  logic [1:0]  rresp_next;
+  logic [31:0] rdata_next;
+  logic        port_load;
+  logic        port_clear;
   logic        aw_held_q;
   logic        w_held_q;
   logic        ar_held_q;
@@ -152,8 +167,11 @@ module csum_lite_regs (
   assign ar_held_next = ~read_go & (ar_held_q | ar_take);
   assign bvalid_next  = write_go | (bvalid_q & ~s_axil_bready);
   assign rvalid_next  = read_go | (rvalid_q & ~s_axil_rready);
+  assign awready_next = ~aw_held_next & ~bvalid_next;
+  assign wready_next  = ~w_held_next & ~bvalid_next;
+  assign arready_next = ~ar_held_next & ~rvalid_next;
 
-  // Drive the handshakes from registers reset at the port
+  // Track the handshakes
   always_ff @(posedge clk_lite) begin
     if (port_reset) begin
       awready_q <= 1'b0;
@@ -165,9 +183,9 @@ module csum_lite_regs (
       w_held_q  <= 1'b0;
       ar_held_q <= 1'b0;
     end else begin
-      awready_q <= ~aw_held_next & ~bvalid_next;
-      wready_q  <= ~w_held_next & ~bvalid_next;
-      arready_q <= ~ar_held_next & ~rvalid_next;
+      awready_q <= awready_next;
+      wready_q  <= wready_next;
+      arready_q <= arready_next;
       bvalid_q  <= bvalid_next;
       rvalid_q  <= rvalid_next;
       aw_held_q <= aw_held_next;
@@ -176,12 +194,43 @@ module csum_lite_regs (
     end
   end
 
-  assign s_axil_awready = awready_q;
-  assign s_axil_wready  = wready_q;
-  assign s_axil_arready = arready_q;
-  assign s_axil_bvalid  = bvalid_q;
+  // Drive the outputs from clk registers
+  // A joint reset stops clk_lite, so registers on it would keep their
+  // power-on values through the reset. These load at the clk edge that raises
+  // clk_lite, and clear at every edge while the divider is held, so they
+  // change only where the master sees no edge one clk cycle later. The port
+  // paths are multicycle paths for that reason.
+  assign port_load  = phase;
+  assign port_clear = lite_stop | (phase & port_reset);
+
+  always_ff @(posedge clk) begin
+    if (port_clear) begin
+      port_awready_q <= 1'b0;
+      port_wready_q  <= 1'b0;
+      port_arready_q <= 1'b0;
+      port_bvalid_q  <= 1'b0;
+      port_rvalid_q  <= 1'b0;
+      bresp_q        <= OKAY;
+      rresp_q        <= OKAY;
+      rdata_q        <= 32'd0;
+    end else if (port_load) begin
+      port_awready_q <= awready_next;
+      port_wready_q  <= wready_next;
+      port_arready_q <= arready_next;
+      port_bvalid_q  <= bvalid_next;
+      port_rvalid_q  <= rvalid_next;
+      bresp_q        <= bresp_next;
+      rresp_q        <= rresp_next;
+      rdata_q        <= rdata_next;
+    end
+  end
+
+  assign s_axil_awready = port_awready_q;
+  assign s_axil_wready  = port_wready_q;
+  assign s_axil_arready = port_arready_q;
+  assign s_axil_bvalid  = port_bvalid_q;
   assign s_axil_bresp   = bresp_q;
-  assign s_axil_rvalid  = rvalid_q;
+  assign s_axil_rvalid  = port_rvalid_q;
   assign s_axil_rresp   = rresp_q;
   assign s_axil_rdata   = rdata_q;
 
@@ -217,7 +266,7 @@ module csum_lite_regs (
 
   // Apply the write
   always_ff @(posedge clk_lite) begin
-    if (!lite_active_q) begin
+    if (port_reset) begin
       ctrl_q            <= 2'b11;
       ctx_select_q      <= 10'd0;
       ctx_state_q       <= 32'hFFFF_FFFF;
@@ -226,12 +275,10 @@ module csum_lite_regs (
       ctx_enable_q      <= 1'b0;
       seed_request_q    <= 1'b0;
       clear_request_q   <= 1'b0;
-      bresp_q           <= OKAY;
     end else begin
       seed_request_q  <= 1'b0;
       clear_request_q <= 1'b0;
       if (write_go) begin
-        bresp_q <= write_response;
         case (aw_address_q)
           ADDR_CTRL: begin
             ctrl_q <= (ctrl_q & ~write_mask[1:0]) | (w_data_q[1:0] & write_mask[1:0]);
@@ -261,15 +308,18 @@ module csum_lite_regs (
 
   // Take a snapshot of the row to write
   always_ff @(posedge clk_lite) begin
-    if (write_go && aw_address_q == ADDR_CTX_CMD && !write_refused) begin
+    if (write_go && aw_address_q == ADDR_CTX_CMD && !write_refused && !port_reset) begin
       seed_engine_q <= ctx_select_q[1:0];
       seed_row_q    <= ctx_select_q[9:2];
       seed_data_q   <= {4'd0, ctx_enable_q, ctx_digest_left_q, ctx_remaining_q, ctx_state_q};
     end
   end
 
-  assign csum_enable = ctrl_q[0];
-  assign crc_enable  = ctrl_q[1];
+  // Read CTRL as 3 until the reset reaches it
+  // After a joint reset clk_lite restarts only behind rst_n, so ctrl_q may
+  // still hold its power-on value or the one from before the reset.
+  assign csum_enable = ctrl_q[0] | ~lite_reset_synced;
+  assign crc_enable  = ctrl_q[1] | ~lite_reset_synced;
 
   // Hand the row write to the owner engine
   // The request is qualified by the divider phase, so it is seen once.
@@ -370,20 +420,36 @@ module csum_lite_regs (
     endcase
   end
 
-  always_ff @(posedge clk_lite) begin
-    if (!lite_active_q) begin
-      rdata_q <= 32'd0;
-      rresp_q <= OKAY;
-    end else if (read_go) begin
+  always_comb begin
+    bresp_next = write_go ? write_response : bresp_q;
+    rdata_next = rdata_q;
+    rresp_next = rresp_q;
+    if (read_go) begin
       if (!read_mapped || (read_core && !core_ready_q)) begin
-        rdata_q <= 32'd0;
-        rresp_q <= SLVERR;
+        rdata_next = 32'd0;
+        rresp_next = SLVERR;
       end else begin
-        rdata_q <= read_value;
-        rresp_q <= OKAY;
+        rdata_next = read_value;
+        rresp_next = OKAY;
       end
     end
   end
+
+  // Check the port copies
+  // The outputs change only at a clk edge that raises clk_lite, or at an edge
+  // of a divider clear that is not the last one. This is what lets the port
+  // paths take two clk cycles.
+  a_port_copy: assert property (@(posedge clk) disable iff (lite_stop)
+    (!phase) |-> {port_awready_q, port_wready_q, port_arready_q, port_bvalid_q, port_rvalid_q}
+               == {awready_q, wready_q, arready_q, bvalid_q, rvalid_q});
+
+  a_port_between: assert property (@(posedge clk)
+    (!phase && !lite_stop) |=> $stable({port_awready_q, port_wready_q, port_arready_q, port_bvalid_q,
+                                      port_rvalid_q, bresp_q, rresp_q, rdata_q}));
+
+  a_port_restart: assert property (@(posedge clk)
+    (!lite_stop && $past(lite_stop)) |-> $stable({port_awready_q, port_wready_q, port_arready_q, port_bvalid_q,
+                                                port_rvalid_q, bresp_q, rresp_q, rdata_q}));
 
   // Check the seed handshake
   a_seed_stable: assert property (@(posedge clk) disable iff (!core_rst_n || !lite_active_q)

@@ -82,6 +82,8 @@ module marina_csum (
   logic [116:0] head_desc [2];
   logic [1:0]   grant;
   logic [3:0]   grant_engine [2];
+  logic [5:0]   engine_select [4];
+  logic [1:0]   store_write [4][2];
   logic         tx_retire;
   logic         rx_retire;
 
@@ -213,26 +215,30 @@ module marina_csum (
     .slot_free       (slot_free),
     .desc_free       (desc_free),
     .grant           (grant),
-    .grant_engine    (grant_engine)
+    .grant_engine    (grant_engine),
+    .engine_select   (engine_select),
+    .store_write     (store_write)
   );
 
   csum_crossbar u_crossbar (
-    .clk          (clk),
-    .core_rst_n   (reset_copy_q[RESET_DATAPATH]),
-    .scan_en      (scan_en),
-    .head_valid   (head_valid),
-    .head_first   (head_first),
-    .head_last    (head_last),
-    .head_count   (head_count),
-    .head_data    (head_data),
-    .head_desc    (head_desc),
-    .grant_engine (grant_engine),
-    .in_valid     (in_valid),
-    .in_first     (in_first),
-    .in_last      (in_last),
-    .in_count     (in_count),
-    .in_data      (in_data),
-    .in_desc      (in_desc)
+    .clk           (clk),
+    .core_rst_n    (reset_copy_q[RESET_DATAPATH]),
+    .scan_en       (scan_en),
+    .head_valid    (head_valid),
+    .head_first    (head_first),
+    .head_last     (head_last),
+    .head_count    (head_count),
+    .head_data     (head_data),
+    .head_desc     (head_desc),
+    .grant_engine  (grant_engine),
+    .engine_select (engine_select),
+    .store_write   (store_write),
+    .in_valid      (in_valid),
+    .in_first      (in_first),
+    .in_last       (in_last),
+    .in_count      (in_count),
+    .in_data       (in_data),
+    .in_desc       (in_desc)
   );
 
   // Engines
@@ -377,38 +383,40 @@ module marina_csum (
 
   // AXI4-Lite slave
   csum_lite_regs u_lite_regs (
-    .clk            (clk),
-    .clk_lite       (clk_lite),
-    .phase          (phase),
-    .rst_n          (rst_n),
-    .reset_stage_n  (reset_stage_q),
-    .core_rst_n     (reset_copy_q[RESET_LITE]),
-    .s_axil_aresetn (s_axil_aresetn),
-    .s_axil_awaddr  (s_axil_awaddr),
-    .s_axil_awvalid (s_axil_awvalid),
-    .s_axil_awready (s_axil_awready),
-    .s_axil_wdata   (s_axil_wdata),
-    .s_axil_wstrb   (s_axil_wstrb),
-    .s_axil_wvalid  (s_axil_wvalid),
-    .s_axil_wready  (s_axil_wready),
-    .s_axil_bresp   (s_axil_bresp),
-    .s_axil_bvalid  (s_axil_bvalid),
-    .s_axil_bready  (s_axil_bready),
-    .s_axil_araddr  (s_axil_araddr),
-    .s_axil_arvalid (s_axil_arvalid),
-    .s_axil_arready (s_axil_arready),
-    .s_axil_rdata   (s_axil_rdata),
-    .s_axil_rresp   (s_axil_rresp),
-    .s_axil_rvalid  (s_axil_rvalid),
-    .s_axil_rready  (s_axil_rready),
-    .csum_enable    (csum_enable),
-    .crc_enable     (crc_enable),
-    .seed_valid     (seed_valid),
-    .seed_row       (seed_row),
-    .seed_data      (seed_data),
-    .seed_ready     (seed_ready),
-    .tx_events      (tx_events),
-    .rx_events      (rx_events)
+    .clk               (clk),
+    .clk_lite          (clk_lite),
+    .phase             (phase),
+    .rst_n             (rst_n),
+    .reset_stage_n     (reset_stage_q),
+    .core_rst_n        (reset_copy_q[RESET_LITE]),
+    .lite_stop         (divider_clear),
+    .lite_reset_synced (lite_reset_synced),
+    .s_axil_aresetn    (s_axil_aresetn),
+    .s_axil_awaddr     (s_axil_awaddr),
+    .s_axil_awvalid    (s_axil_awvalid),
+    .s_axil_awready    (s_axil_awready),
+    .s_axil_wdata      (s_axil_wdata),
+    .s_axil_wstrb      (s_axil_wstrb),
+    .s_axil_wvalid     (s_axil_wvalid),
+    .s_axil_wready     (s_axil_wready),
+    .s_axil_bresp      (s_axil_bresp),
+    .s_axil_bvalid     (s_axil_bvalid),
+    .s_axil_bready     (s_axil_bready),
+    .s_axil_araddr     (s_axil_araddr),
+    .s_axil_arvalid    (s_axil_arvalid),
+    .s_axil_arready    (s_axil_arready),
+    .s_axil_rdata      (s_axil_rdata),
+    .s_axil_rresp      (s_axil_rresp),
+    .s_axil_rvalid     (s_axil_rvalid),
+    .s_axil_rready     (s_axil_rready),
+    .csum_enable       (csum_enable),
+    .crc_enable        (crc_enable),
+    .seed_valid        (seed_valid),
+    .seed_row          (seed_row),
+    .seed_data         (seed_data),
+    .seed_ready        (seed_ready),
+    .tx_events         (tx_events),
+    .rx_events         (rx_events)
   );
 
   // Tie the top scan chains until stitching

@@ -4,8 +4,10 @@
 
 module marina_csum_xprop_tb;
 
-  localparam int OUTPUTS = 12;
+  localparam int OUTPUTS = 13;
   localparam int CHECK_CYCLES = 400;
+  localparam int LITE_FIRST = 5;
+  localparam int LITE_OUTPUTS = 8;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -33,6 +35,13 @@ module marina_csum_xprop_tb;
   int failed;
   int rises;
   logic previous_lite;
+
+  int reset_edge;
+  int reset_samples;
+  int reset_bad [OUTPUTS];
+  int first_reset_bad [OUTPUTS];
+  int ready_edges;
+  int ready_bad [OUTPUTS];
 
   // Run the 941 ps core clock
   always begin
@@ -100,7 +109,8 @@ module marina_csum_xprop_tb;
       8: return "s_axil_bresp";
       9: return "s_axil_arready";
       10: return "s_axil_rvalid";
-      default: return "s_axil_rresp";
+      11: return "s_axil_rresp";
+      default: return "s_axil_rdata";
     endcase
   endfunction
 
@@ -117,15 +127,64 @@ module marina_csum_xprop_tb;
       8: return $isunknown(s_axil_bresp);
       9: return $isunknown(s_axil_arready);
       10: return $isunknown(s_axil_rvalid);
-      default: return $isunknown(s_axil_rresp);
+      11: return $isunknown(s_axil_rresp);
+      default: return $isunknown(s_axil_rdata);
     endcase
   endfunction
 
+  // Any bit that is not a known 0
+  function automatic logic output_not_low(int index);
+    case (index)
+      5: return s_axil_awready !== 1'b0;
+      6: return s_axil_wready !== 1'b0;
+      7: return s_axil_bvalid !== 1'b0;
+      8: return s_axil_bresp !== 2'b00;
+      9: return s_axil_arready !== 1'b0;
+      10: return s_axil_rvalid !== 1'b0;
+      11: return s_axil_rresp !== 2'b00;
+      12: return s_axil_rdata !== 32'd0;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  function automatic logic is_ready(int index);
+    return index == 5 || index == 6 || index == 9;
+  endfunction
+
+  // Sample the AXI4-Lite outputs of the joint reset from its third clk edge on
+  // The slave's clock stops at 0 from that edge, so its outputs must come from reset.
+  task automatic sample_in_reset();
+    reset_edge++;
+    if (reset_edge < 3)
+      return;
+    if (reset_edge == 3)
+      $display("xprop: AXI4-Lite outputs sampled from clk edge 3 of the joint reset, X or 1 fails");
+    reset_samples++;
+    for (int index = LITE_FIRST; index < LITE_FIRST + LITE_OUTPUTS; index++) begin
+      if (output_not_low(index)) begin
+        reset_bad[index]++;
+        if (first_reset_bad[index] < 0) begin
+          first_reset_bad[index] = reset_edge;
+        end
+      end
+    end
+  endtask
+
   initial begin
+    reset_edge = 0;
+    reset_samples = 0;
+    for (int index = 0; index < OUTPUTS; index++) begin
+      reset_bad[index] = 0;
+      first_reset_bad[index] = -1;
+      ready_bad[index] = 0;
+    end
+
     // Hold both resets, rst_n for its minimum of 8 clk cycles
     $display("xprop: both resets low, every register unknown");
-    repeat (8) @(posedge clk);
-    @(negedge clk);
+    repeat (8) begin
+      @(negedge clk);
+      sample_in_reset();
+    end
     rst_n = 1'b1;
     $display("xprop: rst_n released at %0t ps", $time);
 
@@ -134,6 +193,7 @@ module marina_csum_xprop_tb;
     previous_lite = s_axil_aclk;
     for (int cycle = 0; cycle < 64 && rises < 4; cycle++) begin
       @(negedge clk);
+      sample_in_reset();
       if (previous_lite === 1'b0 && s_axil_aclk === 1'b1) begin
         rises++;
       end
@@ -146,7 +206,25 @@ module marina_csum_xprop_tb;
       $display("xprop: s_axil_aclk rose %0d times in 64 clk cycles after rst_n", rises);
     end
     s_axil_aresetn = 1'b1;
-    $display("xprop: s_axil_aresetn released at %0t ps", $time);
+    $display("xprop: s_axil_aresetn released at %0t ps, AXI4-Lite outputs sampled at %0d clk edges before",
+             $time, reset_samples);
+
+    // Sample the readies before the first two s_axil_aclk edges after the release
+    ready_edges = 0;
+    for (int cycle = 0; cycle < 16 && ready_edges < 2; cycle++) begin
+      if (cycle > 0) begin
+        @(negedge clk);
+      end
+      if (s_axil_aclk === 1'b0) begin
+        ready_edges++;
+        for (int index = LITE_FIRST; index < LITE_FIRST + LITE_OUTPUTS; index++) begin
+          if (is_ready(index) && output_not_low(index)) begin
+            ready_bad[index]++;
+          end
+        end
+      end
+    end
+    $display("xprop: readies sampled before %0d s_axil_aclk edges after the release", ready_edges);
 
     // Sample every output between clock edges
     for (int index = 0; index < OUTPUTS; index++) begin
@@ -165,8 +243,28 @@ module marina_csum_xprop_tb;
       end
     end
 
-    // Report each output
+    // Report the AXI4-Lite outputs in and just after the reset
     failed = 0;
+    if (ready_edges < 2) begin
+      failed++;
+      $display("xprop: s_axil_aclk: FAIL, %0d edges in 16 clk cycles after s_axil_aresetn rose", ready_edges);
+    end
+    for (int index = LITE_FIRST; index < LITE_FIRST + LITE_OUTPUTS; index++) begin
+      if (reset_bad[index]) begin
+        failed++;
+        $display("xprop: %0s: FAIL in the joint reset, X or 1 at %0d of %0d clk edges, first at edge %0d",
+                 output_name(index), reset_bad[index], reset_samples, first_reset_bad[index]);
+      end else begin
+        $display("xprop: %0s: PASS in the joint reset", output_name(index));
+      end
+      if (ready_bad[index]) begin
+        failed++;
+        $display("xprop: %0s: FAIL, X or 1 at %0d of the first two s_axil_aclk edges after s_axil_aresetn rose",
+                 output_name(index), ready_bad[index]);
+      end
+    end
+
+    // Report each output
     for (int index = 0; index < OUTPUTS; index++) begin
       if (unknown[index]) begin
         failed++;
@@ -177,7 +275,7 @@ module marina_csum_xprop_tb;
       end
     end
     if (failed) begin
-      $fatal(1, "xprop: FAIL, %0d of %0d outputs", failed, OUTPUTS);
+      $fatal(1, "xprop: FAIL, %0d checks of %0d outputs", failed, OUTPUTS);
     end
     $display("xprop: PASS, %0d outputs over %0d cycles", OUTPUTS, CHECK_CYCLES);
     $finish;

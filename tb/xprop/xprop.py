@@ -143,11 +143,11 @@ def main():
         if line.startswith("xprop") or "ERROR" in line or "FATAL" in line:
             print(line, flush=True)
 
-    # Name the outputs that were unknown
+    # Name the outputs that failed, in or after the reset
     elapsed = time.time() - started
-    unknown = re.findall(r"^xprop: (\w+): FAIL", output, re.M)
+    unknown = list(dict.fromkeys(re.findall(r"^xprop: (\w+): FAIL", output, re.M)))
     if unknown:
-        print(f"xprop: X or Z after reset on {', '.join(unknown)}", flush=True)
+        print(f"xprop: X, Z or a reset value missed on {', '.join(unknown)}", flush=True)
     passed = result.returncode == 0 and not unknown and re.search(r"^xprop: PASS, ", output, re.M)
     if not passed:
         sys.exit(f"xprop: FAIL ({elapsed:.0f} s)")
