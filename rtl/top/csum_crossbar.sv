@@ -12,8 +12,8 @@ module csum_crossbar (
   input  logic [511:0] head_data [2],
   input  logic [116:0] head_desc [2],
   input  logic [3:0]   grant_engine [2],
-  input  logic [5:0]   engine_select [4],
-  input  logic [1:0]   store_write [4][2],
+  input  logic [5:0]   engine_select_q [4],
+  input  logic [1:0]   store_write_q [4][2],
 
   output logic [3:0]   in_valid,
   output logic [3:0]   in_first,
@@ -80,36 +80,28 @@ module csum_crossbar (
   end
 
   // Feed each engine
-  // The dispatch decides each engine's beat and store writes at the grant.
-  // They follow the beat through the crossbar and spine stages here. The
+  // The dispatch decides each engine's beat and store writes at the grant and
+  // registers them. They meet the beat at the spine stage here. The
   // one-hot AND-OR maps to AO cells, and an idle engine sees zeros. Each
   // engine's valid has a register of its own, so that it can sit at the
   // engine pin, away from the select's loads.
   for (genvar e = 0; e < 4; e++) begin : g_engine
-    logic [5:0]      cross_select_q;
     logic [5:0]      spine_select_q;
-    logic [1:0]      cross_write_q [2];
     logic [1:0]      spine_write_q [2];
     logic            valid_q;
     logic [BEAT-1:0] entry_beat [2][2];
 
     always_ff @(posedge clk) begin
       if (!core_rst_n) begin
-        cross_select_q   <= 6'd0;
         spine_select_q   <= 6'd0;
-        cross_write_q[0] <= 2'd0;
-        cross_write_q[1] <= 2'd0;
         spine_write_q[0] <= 2'd0;
         spine_write_q[1] <= 2'd0;
         valid_q          <= 1'b0;
       end else begin
-        cross_select_q   <= engine_select[e];
-        spine_select_q   <= cross_select_q;
-        cross_write_q[0] <= store_write[e][0];
-        cross_write_q[1] <= store_write[e][1];
-        spine_write_q[0] <= cross_write_q[0];
-        spine_write_q[1] <= cross_write_q[1];
-        valid_q          <= cross_select_q != 6'd0;
+        spine_select_q   <= engine_select_q[e];
+        spine_write_q[0] <= store_write_q[e][0];
+        spine_write_q[1] <= store_write_q[e][1];
+        valid_q          <= engine_select_q[e] != 6'd0;
       end
     end
 

@@ -16,8 +16,8 @@ module csum_dispatch (
 
   output logic [1:0] grant,
   output logic [3:0] grant_engine [2],
-  output logic [5:0] engine_select [4],
-  output logic [1:0] store_write [4][2]
+  output logic [5:0] engine_select_q [4],
+  output logic [1:0] store_write_q [4][2]
 );
 
   localparam int SLOTS    = 128;
@@ -58,6 +58,8 @@ module csum_dispatch (
   logic [3:0] granted_rx;
   logic [3:0] granted [2];
   logic [3:0] started [2];
+  logic [5:0] engine_select [4];
+  logic [1:0] store_write [4][2];
   logic [1:0] slot_add [4];
   logic [1:0] desc_add [4];
   logic [8:0] slot_base [4];
@@ -187,7 +189,8 @@ module csum_dispatch (
 
   // Feed each engine one frame at a time
   // This is the engine side of the crossbar, decided here at the grant and
-  // replayed two cycles later on the data. An engine takes whole frames in
+  // replayed two cycles later on the data. The decision is registered here,
+  // beside the grant logic, and its wires to the engines take the next cycle. An engine takes whole frames in
   // turn from the two ports. A beat that its engine does not take at once
   // waits in one of two store entries per port, and a beat on an idle engine
   // with an empty store passes straight through, as before.
@@ -285,6 +288,18 @@ module csum_dispatch (
     assign engine_select[e] = {from_store[1] &  read_entry_q[1][e], from_store[1] & ~read_entry_q[1][e],
                                from_store[0] &  read_entry_q[0][e], from_store[0] & ~read_entry_q[0][e],
                                take[1] & ~waiting[1], take[0] & ~waiting[0]};
+
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        engine_select_q[e]  <= 6'd0;
+        store_write_q[e][0] <= 2'd0;
+        store_write_q[e][1] <= 2'd0;
+      end else begin
+        engine_select_q[e]  <= engine_select[e];
+        store_write_q[e][0] <= store_write[e][0];
+        store_write_q[e][1] <= store_write[e][1];
+      end
+    end
   end
 
   // Count slots and descriptors in use

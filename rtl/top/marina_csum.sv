@@ -216,29 +216,29 @@ module marina_csum (
     .desc_free       (desc_free),
     .grant           (grant),
     .grant_engine    (grant_engine),
-    .engine_select   (engine_select),
-    .store_write     (store_write)
+    .engine_select_q (engine_select),
+    .store_write_q   (store_write)
   );
 
   csum_crossbar u_crossbar (
-    .clk           (clk),
-    .core_rst_n    (reset_copy_q[RESET_DATAPATH]),
-    .scan_en       (scan_en),
-    .head_valid    (head_valid),
-    .head_first    (head_first),
-    .head_last     (head_last),
-    .head_count    (head_count),
-    .head_data     (head_data),
-    .head_desc     (head_desc),
-    .grant_engine  (grant_engine),
-    .engine_select (engine_select),
-    .store_write   (store_write),
-    .in_valid      (in_valid),
-    .in_first      (in_first),
-    .in_last       (in_last),
-    .in_count      (in_count),
-    .in_data       (in_data),
-    .in_desc       (in_desc)
+    .clk             (clk),
+    .core_rst_n      (reset_copy_q[RESET_DATAPATH]),
+    .scan_en         (scan_en),
+    .head_valid      (head_valid),
+    .head_first      (head_first),
+    .head_last       (head_last),
+    .head_count      (head_count),
+    .head_data       (head_data),
+    .head_desc       (head_desc),
+    .grant_engine    (grant_engine),
+    .engine_select_q (engine_select),
+    .store_write_q   (store_write),
+    .in_valid        (in_valid),
+    .in_first        (in_first),
+    .in_last         (in_last),
+    .in_count        (in_count),
+    .in_data         (in_data),
+    .in_desc         (in_desc)
   );
 
   // Engines
