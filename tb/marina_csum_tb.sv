@@ -201,6 +201,16 @@ module marina_csum_tb;
   int quiet_bad = 0;
   int quiet_after = 0;
 
+  // AXI4-Lite readies against their channels
+  // A channel's taken_at is the edge of its handshake while it holds that
+  // access, and -1 while it is empty.
+  longint aw_taken_at = -1;
+  longint w_taken_at = -1;
+  longint ar_taken_at = -1;
+  int lite_high_rises = 0;
+  longint ready_edges = 0;
+  int ready_bad = 0;
+
   // Previous falling-edge samples: what the rising edge between saw
   bit q_rst_n = 1'b0;
   bit q_aresetn = 1'b0;
@@ -729,6 +739,23 @@ module marina_csum_tb;
                      r.addr, r.resp, r.rdata, low, high));
   endfunction
 
+  // Ready of one channel as the s_axil_aclk edge just passed saw it
+  // The third edge with s_axil_aresetn high loads the first ready of 1, so
+  // the fourth is the first edge that must see it.
+  function automatic void check_ready(string name, bit ready, longint taken_at, string response);
+    if (ready && taken_at >= 0) begin
+      if (ready_bad == 0)
+        fail($sformatf("AXI4-Lite %s 1 while its channel holds the access taken at cycle %0d, expected 0 up to the %s handshake",
+                       name, taken_at, response));
+      ready_bad++;
+    end else if (!ready && taken_at < 0 && lite_high_rises >= 4) begin
+      if (ready_bad == 0)
+        fail($sformatf("AXI4-Lite %s 0 with its channel empty at s_axil_aclk edge %0d after s_axil_aresetn rose, expected 1",
+                       name, lite_high_rises));
+      ready_bad++;
+    end
+  endfunction
+
   // AXI4-Lite handshakes at the clk_lite edge just passed
   function automatic void lite_edge();
     bit aw_fire = s_axil_awvalid && q_awready;
@@ -754,10 +781,23 @@ module marina_csum_tb;
         state_model = 32'hFFFFFFFF;
         count_model = 0;
       end
+      aw_taken_at = -1;
+      w_taken_at = -1;
+      ar_taken_at = -1;
+      lite_high_rises = 0;
       lite_in_reset = 1;
       return;
     end
     lite_in_reset = 0;
+
+    // Readies
+    lite_high_rises++;
+    if (lite_reset_acted) begin
+      ready_edges++;
+      check_ready("awready", q_awready, aw_taken_at, "B");
+      check_ready("wready", q_wready, w_taken_at, "B");
+      check_ready("arready", q_arready, ar_taken_at, "R");
+    end
 
     // Responses
     if (b_fire) begin
@@ -816,6 +856,20 @@ module marina_csum_tb;
         read_cur.t_accept = cycle;
       end
     end
+
+    // Update what each channel holds
+    if (b_fire) begin
+      aw_taken_at = -1;
+      w_taken_at = -1;
+    end
+    if (r_fire)
+      ar_taken_at = -1;
+    if (aw_fire)
+      aw_taken_at = cycle;
+    if (w_fire)
+      w_taken_at = cycle;
+    if (ar_fire)
+      ar_taken_at = cycle;
 
     // Note the edge that performs each access
     if (write_cur != null && s_axil_bvalid && !q_bvalid)
@@ -3251,6 +3305,7 @@ module marina_csum_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
+    $display("[%0d] AXI4-Lite readies checked at %0d s_axil_aclk edges, wrong at %0d", cycle, ready_edges, ready_bad);
     $display("[%0d] frames in tx %0d rx %0d, words out tx %0d rx %0d, %0d core resets aborted %0d frames, %0d AXI4-Lite responses",
              cycle, frames_in[0], frames_in[1], words_out[0], words_out[1], core_resets, aborted_frames, lite_responses);
     if (errors == 0)
