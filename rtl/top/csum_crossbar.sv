@@ -12,8 +12,8 @@ module csum_crossbar (
   input  logic [511:0] head_data [2],
   input  logic [116:0] head_desc [2],
   input  logic [3:0]   grant_engine [2],
-  input  logic [5:0]   engine_select_q [4],
-  input  logic [1:0]   store_write_q [4][2],
+  input  logic [3:0]   engine_select_q [4],
+  input  logic [3:0]   store_write_q [4],
 
   output logic [3:0]   in_valid,
   output logic [3:0]   in_first,
@@ -86,53 +86,49 @@ module csum_crossbar (
   // engine's valid has a register of its own, so that it can sit at the
   // engine pin, away from the select's loads.
   for (genvar e = 0; e < 4; e++) begin : g_engine
-    logic [5:0]      spine_select_q;
-    logic [1:0]      spine_write_q [2];
+    logic [3:0]      spine_select_q;
+    logic [3:0]      spine_write_q;
     logic            valid_q;
-    logic [BEAT-1:0] entry_beat [2][2];
+    logic [BEAT-1:0] entry_beat [2];
 
     always_ff @(posedge clk) begin
       if (!core_rst_n) begin
-        spine_select_q   <= 6'd0;
-        spine_write_q[0] <= 2'd0;
-        spine_write_q[1] <= 2'd0;
-        valid_q          <= 1'b0;
+        spine_select_q <= 4'd0;
+        spine_write_q  <= 4'd0;
+        valid_q        <= 1'b0;
       end else begin
-        spine_select_q   <= engine_select_q[e];
-        spine_write_q[0] <= store_write_q[e][0];
-        spine_write_q[1] <= store_write_q[e][1];
-        valid_q          <= engine_select_q[e] != 6'd0;
+        spine_select_q <= engine_select_q[e];
+        spine_write_q  <= store_write_q[e];
+        valid_q        <= engine_select_q[e] != 4'd0;
       end
     end
 
     // Store the beats that wait
-    for (genvar p = 0; p < 2; p++) begin : g_port_store
-      for (genvar k = 0; k < 2; k++) begin : g_entry
-        logic            entry_clk;
-        logic [BEAT-1:0] entry_q;
+    // Bits 1:0 of the write select take port 0's beat into an entry, bits 3:2
+    // port 1's.
+    for (genvar k = 0; k < 2; k++) begin : g_entry
+      logic            entry_clk;
+      logic [BEAT-1:0] entry_q;
 
-        csum_clock_gate u_entry_gate (
-          .clk         (clk),
-          .enable      (spine_write_q[p][k]),
-          .test_enable (scan_en),
-          .gated_clk   (entry_clk)
-        );
+      csum_clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (spine_write_q[k] | spine_write_q[2 + k]),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
 
-        always_ff @(posedge entry_clk) begin
-          entry_q <= spine_beat_q[p];
-        end
-
-        assign entry_beat[p][k] = entry_q;
+      always_ff @(posedge entry_clk) begin
+        entry_q <= spine_write_q[2 + k] ? spine_beat_q[1] : spine_beat_q[0];
       end
+
+      assign entry_beat[k] = entry_q;
     end
 
     assign in_valid[e]    = valid_q;
     assign engine_beat[e] = ({BEAT{spine_select_q[0]}} & spine_beat_q[0])
                           | ({BEAT{spine_select_q[1]}} & spine_beat_q[1])
-                          | ({BEAT{spine_select_q[2]}} & entry_beat[0][0])
-                          | ({BEAT{spine_select_q[3]}} & entry_beat[0][1])
-                          | ({BEAT{spine_select_q[4]}} & entry_beat[1][0])
-                          | ({BEAT{spine_select_q[5]}} & entry_beat[1][1]);
+                          | ({BEAT{spine_select_q[2]}} & entry_beat[0])
+                          | ({BEAT{spine_select_q[3]}} & entry_beat[1]);
     assign in_first[e]    = engine_beat[e][BEAT-1];
     assign in_last[e]     = engine_beat[e][BEAT-2];
     assign in_count[e]    = engine_beat[e][BEAT-3 -: 7];
@@ -141,11 +137,11 @@ module csum_crossbar (
 
     // Check that each engine's select follows its valid and stores no beat twice
     a_select_valid: assert property (@(posedge clk) disable iff (!core_rst_n)
-      in_valid[e] == (spine_select_q != 6'd0));
+      in_valid[e] == (spine_select_q != 4'd0));
 
     a_store_source: assert property (@(posedge clk) disable iff (!core_rst_n)
-      (spine_write_q[0] == 2'd0 || spine_select_q[0] == 1'b0)
-      && (spine_write_q[1] == 2'd0 || spine_select_q[1] == 1'b0));
+      (spine_select_q[0] == 1'b0 || (spine_write_q & 4'b0011) == 4'd0)
+      && (spine_select_q[1] == 1'b0 || (spine_write_q & 4'b1100) == 4'd0));
   end
 
 endmodule

@@ -16,8 +16,8 @@ module csum_dispatch (
 
   output logic [1:0] grant,
   output logic [3:0] grant_engine [2],
-  output logic [5:0] engine_select_q [4],
-  output logic [1:0] store_write_q [4][2]
+  output logic [3:0] engine_select_q [4],
+  output logic [3:0] store_write_q [4]
 );
 
   localparam int SLOTS    = 128;
@@ -36,10 +36,10 @@ module csum_dispatch (
 
   logic [1:0] serve_q [4];
   logic [3:0] turn_q;
-  logic [1:0] stored_q [4][2];
-  logic [3:0] read_entry_q [2];
-  logic [3:0] write_entry_q [2];
-  logic [1:0] entry_last_q [4][2];
+  logic [1:0] entry_valid_q [4];
+  logic [1:0] entry_port_q [4];
+  logic [1:0] entry_last_q [4];
+  logic [3:0] entry_older_q;
 
   logic [3:0] slot_open;
   logic [3:0] desc_open;
@@ -58,8 +58,8 @@ module csum_dispatch (
   logic [3:0] granted_rx;
   logic [3:0] granted [2];
   logic [3:0] started [2];
-  logic [5:0] engine_select [4];
-  logic [1:0] store_write [4][2];
+  logic [3:0] engine_select [4];
+  logic [3:0] store_write [4];
   logic [1:0] slot_add [4];
   logic [1:0] desc_add [4];
   logic [8:0] slot_base [4];
@@ -98,13 +98,15 @@ module csum_dispatch (
 
   // Find the engines each port may send to
   // Both ports can send to one engine in the same cycle, so each credit keeps
-  // room for two. A port whose two store entries at an engine are full sends
-  // there only while the engine takes that port's frame, which frees one.
+  // room for two. A port sends to an engine whose two store entries are full
+  // only while the engine takes that port's frame, since the beat then passes
+  // or frees an entry of its own. One free entry is enough for both ports,
+  // because the engine takes one of them at once.
   for (genvar e = 0; e < 4; e++) begin : g_open
     assign slot_open[e]  = (slot_used_q[e] < 8'(SLOTS - 1));
     assign desc_open[e]  = (desc_used_q[e] < 5'(DESCS - 1));
-    assign room[0][e]    = (stored_q[e][0] != 2'd2) | serve_q[e][0];
-    assign room[1][e]    = (stored_q[e][1] != 2'd2) | serve_q[e][1];
+    assign room[0][e]    = (entry_valid_q[e] != 2'b11) | serve_q[e][0];
+    assign room[1][e]    = (entry_valid_q[e] != 2'b11) | serve_q[e][1];
     assign held_by[0][e] = busy_q[0] & busy_engine_q[0][e];
     assign held_by[1][e] = busy_q[1] & busy_engine_q[1][e];
     assign open_to[0][e] = slot_open[e] & desc_open[e] & room[0][e] & ~held_by[1][e];
@@ -190,26 +192,41 @@ module csum_dispatch (
   // Feed each engine one frame at a time
   // This is the engine side of the crossbar, decided here at the grant and
   // replayed two cycles later on the data. The decision is registered here,
-  // beside the grant logic, and its wires to the engines take the next cycle. An engine takes whole frames in
-  // turn from the two ports. A beat that its engine does not take at once
-  // waits in one of two store entries per port, and a beat on an idle engine
-  // with an empty store passes straight through, as before.
+  // beside the grant logic, and its wires to the engines take the next cycle.
+  // An engine takes whole frames in turn from the two ports. A beat that its
+  // engine does not take at once waits in one of two store entries that the
+  // ports share, in order for each port, and a beat on an idle engine with no
+  // entry of its port passes straight through.
   for (genvar e = 0; e < 4; e++) begin : g_feed
     logic [1:0] arrive;
+    logic [1:0] mine [2];
     logic [1:0] waiting;
+    logic [1:0] head_entry [2];
     logic [1:0] offer;
     logic       plain_first;
     logic [1:0] take;
     logic [1:0] from_store;
     logic [1:0] to_store;
+    logic [1:0] popped;
+    logic [1:0] kept;
+    logic [1:0] free;
+    logic [1:0] write_tx;
+    logic [1:0] write_rx;
     logic       take_last;
     logic [1:0] serve_next;
 
-    assign arrive[0]  = granted[0][e];
-    assign arrive[1]  = granted[1][e];
-    assign waiting[0] = stored_q[e][0] != 2'd0;
-    assign waiting[1] = stored_q[e][1] != 2'd0;
-    assign offer      = waiting | arrive;
+    assign arrive[0] = granted[0][e];
+    assign arrive[1] = granted[1][e];
+
+    // Find each port's oldest entry
+    for (genvar p = 0; p < 2; p++) begin : g_port
+      assign mine[p][0]    = entry_valid_q[e][0] & (entry_port_q[e][0] == 1'(p));
+      assign mine[p][1]    = entry_valid_q[e][1] & (entry_port_q[e][1] == 1'(p));
+      assign waiting[p]    = mine[p] != 2'b00;
+      assign head_entry[p] = (mine[p] == 2'b11) ? (entry_older_q[e] ? 2'b10 : 2'b01) : mine[p];
+    end
+
+    assign offer = waiting | arrive;
 
     // Pick the port
     // Port 1 sends only an owner frame to the engine that port 0's frame
@@ -231,8 +248,15 @@ module csum_dispatch (
 
     assign from_store = take & waiting;
     assign to_store   = arrive & ~(take & ~waiting);
-    assign take_last  = take[0] ? (waiting[0] ? entry_last_q[e][0][read_entry_q[0][e] ? 1 : 0] : head_last[0])
-                                : (waiting[1] ? entry_last_q[e][1][read_entry_q[1][e] ? 1 : 0] : head_last[1]);
+    assign popped     = ({2{from_store[0]}} & head_entry[0]) | ({2{from_store[1]}} & head_entry[1]);
+    assign take_last  = take[0] ? (waiting[0] ? ((head_entry[0] & entry_last_q[e]) != 2'b00) : head_last[0])
+                                : (waiting[1] ? ((head_entry[1] & entry_last_q[e]) != 2'b00) : head_last[1]);
+
+    // Give port 0 the first free entry and port 1 the next
+    assign kept     = entry_valid_q[e] & ~popped;
+    assign free     = ~kept;
+    assign write_tx = to_store[0] ? (free[0] ? 2'b01 : 2'b10) : 2'b00;
+    assign write_rx = to_store[1] ? ((free[0] && !write_tx[0]) ? 2'b01 : 2'b10) : 2'b00;
 
     // Hold the port until the frame's last beat
     always_comb begin
@@ -244,60 +268,48 @@ module csum_dispatch (
 
     always_ff @(posedge clk) begin
       if (!core_rst_n) begin
-        serve_q[e] <= 2'b00;
-        turn_q[e]  <= 1'b0;
+        serve_q[e]       <= 2'b00;
+        turn_q[e]        <= 1'b0;
+        entry_valid_q[e] <= 2'b00;
+        entry_older_q[e] <= 1'b0;
       end else begin
-        serve_q[e] <= serve_next;
+        serve_q[e]       <= serve_next;
+        entry_valid_q[e] <= kept | write_tx | write_rx;
         if (serve_q[e] == 2'b00 && take != 2'b00) begin
           turn_q[e] <= take[0];
         end
+        if (kept == 2'b01 || kept == 2'b10) begin
+          entry_older_q[e] <= kept[1];
+        end
       end
     end
 
-    // Track the store entries
-    // Each port's store at an engine is a two-entry queue.
-    for (genvar p = 0; p < 2; p++) begin : g_store
-      always_ff @(posedge clk) begin
-        if (!core_rst_n) begin
-          stored_q[e][p]      <= 2'd0;
-          write_entry_q[p][e] <= 1'b0;
-          read_entry_q[p][e]  <= 1'b0;
-        end else begin
-          stored_q[e][p] <= stored_q[e][p] - {1'b0, from_store[p]} + {1'b0, to_store[p]};
-          if (to_store[p]) begin
-            write_entry_q[p][e] <= ~write_entry_q[p][e];
-          end
-          if (from_store[p]) begin
-            read_entry_q[p][e] <= ~read_entry_q[p][e];
-          end
+    // Record each new entry's port and last flag
+    always_ff @(posedge clk) begin
+      for (int k = 0; k < 2; k++) begin
+        if (write_tx[k]) begin
+          entry_port_q[e][k] <= 1'b0;
+          entry_last_q[e][k] <= head_last[0];
+        end else if (write_rx[k]) begin
+          entry_port_q[e][k] <= 1'b1;
+          entry_last_q[e][k] <= head_last[1];
         end
       end
-
-      always_ff @(posedge clk) begin
-        if (to_store[p]) begin
-          entry_last_q[e][p][write_entry_q[p][e] ? 1 : 0] <= head_last[p];
-        end
-      end
-
-      assign store_write[e][p] = {2{to_store[p]}} & (write_entry_q[p][e] ? 2'b10 : 2'b01);
     end
 
-    // Select the engine's beat
-    // One-hot over port 0's and port 1's spine beat, then port 0's two
-    // entries and port 1's two entries.
-    assign engine_select[e] = {from_store[1] &  read_entry_q[1][e], from_store[1] & ~read_entry_q[1][e],
-                               from_store[0] &  read_entry_q[0][e], from_store[0] & ~read_entry_q[0][e],
-                               take[1] & ~waiting[1], take[0] & ~waiting[0]};
+    // Select the engine's beat and the store writes
+    // One-hot over port 0's and port 1's spine beat and the two entries. Each
+    // entry is written from port 0's or port 1's spine beat.
+    assign engine_select[e] = {popped, take[1] & ~waiting[1], take[0] & ~waiting[0]};
+    assign store_write[e]   = {write_rx, write_tx};
 
     always_ff @(posedge clk) begin
       if (!core_rst_n) begin
-        engine_select_q[e]  <= 6'd0;
-        store_write_q[e][0] <= 2'd0;
-        store_write_q[e][1] <= 2'd0;
+        engine_select_q[e] <= 4'd0;
+        store_write_q[e]   <= 4'd0;
       end else begin
-        engine_select_q[e]  <= engine_select[e];
-        store_write_q[e][0] <= store_write[e][0];
-        store_write_q[e][1] <= store_write[e][1];
+        engine_select_q[e] <= engine_select[e];
+        store_write_q[e]   <= store_write[e];
       end
     end
   end
@@ -378,11 +390,12 @@ module csum_dispatch (
     a_desc_return: assert property (@(posedge clk) disable iff (!core_rst_n)
       !desc_return_q[e] || descs != 5'd0);
 
-    a_store_range: assert property (@(posedge clk) disable iff (!core_rst_n)
-      stored_q[e][0] <= 2'd2 && stored_q[e][1] <= 2'd2);
+    a_store_room: assert property (@(posedge clk) disable iff (!core_rst_n)
+      (g_feed[e].write_tx & g_feed[e].write_rx) == 2'b00
+      && (g_feed[e].write_tx & g_feed[e].kept) == 2'b00 && (g_feed[e].write_rx & g_feed[e].kept) == 2'b00);
 
     a_one_beat: assert property (@(posedge clk) disable iff (!core_rst_n)
-      (engine_select[e] & (engine_select[e] - 6'd1)) == 6'd0);
+      (engine_select[e] & (engine_select[e] - 4'd1)) == 4'd0);
   end
 
   for (genvar p = 0; p < 2; p++) begin : g_check_port

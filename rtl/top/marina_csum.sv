@@ -82,8 +82,8 @@ module marina_csum (
   logic [116:0] head_desc [2];
   logic [1:0]   grant;
   logic [3:0]   grant_engine [2];
-  logic [5:0]   engine_select [4];
-  logic [1:0]   store_write [4][2];
+  logic [3:0]   engine_select [4];
+  logic [3:0]   store_write [4];
   logic         tx_retire;
   logic         rx_retire;
 
