@@ -76,9 +76,9 @@ reorder entries, and for nothing else beyond the store described next. An engine
 beats, because the top sends none without a credit.
 
 An engine takes whole frames, one at a time. In front of each engine the crossbar has a store of
-two beats for each port. A beat that its engine cannot take at once, because the engine is
-taking the other port's frame, waits there, and a port whose two entries at that engine are full
-waits until the engine turns to its frame. An idle engine takes the two ports' frames in turn. When
+two beat entries that both ports share, with each port's beats kept in order. A beat that its
+engine cannot take at once, because the engine is taking the other port's frame, waits there,
+and a port that finds both entries full waits until the engine turns to its frame. An idle engine takes the two ports' frames in turn. When
 port 0's frame without an owner and port 1's owner frame reach an idle engine in the same cycle,
 port 0's goes first. A beat for an idle engine with an empty store passes straight through, so
 the store adds no cycle to the latency below. Dispatch decides each engine's beat and store
@@ -152,9 +152,11 @@ about 1 cycle to spare per frame, and must start reading the next frame without 
 
 When the two ports send to one engine, the port that comes second waits for the other port's
 frame. With 80-byte frames a port needs 0.94 beats a cycle for line rate, so it can lose only
-6% of its cycles. The two-beat stores in front of each engine let a port send on while its
-frame waits for the engine, so it loses no cycle while the other port's frame is two beats or
-fewer.
+6% of its cycles. The store in front of each engine lets a port send on while its frame waits
+for the engine, so it loses no cycle while the waiting beats fit in the two entries. The
+testbench run ``+test=small`` saturates both ports with digest frames on contexts spread over
+the engines and prints ``FIGURE spread_80_line_rate_ratio`` and
+``FIGURE spread_140_line_rate_ratio``. At commit 5ac2654 they are 1.019 and 1.036.
 
 Results retire at one word per cycle on each port. A frame that reserves w words keeps up with
 a 400G port down to 47.06 w - 20 bytes, so frames with one digest word reach line rate from 75

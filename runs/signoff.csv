@@ -1,9 +1,11 @@
 name,figure,value
 csum_engine,bench_long_frame_latency_cycles,42
-csum_engine,bench_port_bytes_per_cycle,59.25
+csum_engine,bench_port_bytes_per_cycle,59.56
 csum_engine,bench_result_latency_cycles,24
 csum_engine,bench_single_context_1500_bytes_per_cycle,26.32
 csum_engine,bench_single_context_64_bytes_per_cycle,5.33
+csum_engine,bench_spread_140_line_rate_ratio,1.036
+csum_engine,bench_spread_80_line_rate_ratio,1.019
 csum_engine,bench_virus_context_access_rate,0.5
 csum_engine,bench_virus_reorder_access_rate,1
 csum_engine,bench_virus_staging_access_rate,0.5
@@ -20,10 +22,12 @@ csum_engine,synth_cells,51692
 csum_engine,timed_endpoints,50918
 csum_engine,wire_length_um,507763
 marina_csum,bench_long_frame_latency_cycles,42
-marina_csum,bench_port_bytes_per_cycle,59.25
+marina_csum,bench_port_bytes_per_cycle,59.56
 marina_csum,bench_result_latency_cycles,24
 marina_csum,bench_single_context_1500_bytes_per_cycle,26.32
 marina_csum,bench_single_context_64_bytes_per_cycle,5.33
+marina_csum,bench_spread_140_line_rate_ratio,1.036
+marina_csum,bench_spread_80_line_rate_ratio,1.019
 marina_csum,bench_virus_context_access_rate,0.5
 marina_csum,bench_virus_reorder_access_rate,1
 marina_csum,bench_virus_staging_access_rate,0.5

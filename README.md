@@ -11,6 +11,15 @@ with 24 SRAM macros in all.
 
 ![marina_csum after routing, release run 22, cells coloured by unit](runs/marina_csum_routed.png)
 
+The RTL on main differs from release 1.0 at the top level. The AXI4-Lite slave now clears CTRL
+and its outputs in every reset, a joint one included, and each engine has a store of two beats
+in front of it that both ports share, so that both ports reach 400G line rate with short digest
+frames on contexts spread over the engines. The testbench checks both. The layout of this RTL,
+run 23, has not reached routing, so the layout figures below are release 1.0's, on the previous
+RTL, and the current top is not signed off. The engine's RTL did not change; it was rebuilt to
+run 16's figures again and its full sign-off on the current commit passed every check but the
+record of two new bench figures, which are now recorded.
+
 Release 1.0 is run 22: `make signoff` from a clean checkout of commit c72d9b9 on an empty build.
 Both levels read **SIGNOFF PASS** from the project's sign-off command in that run, the engine
 with 28 checks passed and the top with 29. Every own check passes on the final layouts but one:
@@ -25,7 +34,8 @@ reports (commits 7308618, ceb062a and 8d5b13c) and assertions for two mutant sur
 ## Targets and measured results
 
 Every figure comes from run 22 at commit c72d9b9 (runs/run22_release.rst), whose flow inputs are
-those of commit 6ef44a0. The engine reproduced run 16 exactly. Timing is at the slow corner (SS,
+those of commit 6ef44a0, except the bench rows marked main, which come from the function check
+of the current RTL (commit 5ac2654). The engine reproduced run 16 exactly. Timing is at the slow corner (SS,
 0.63 V, 100 C) with 5% OCV and 28 ps of setup uncertainty, from sign-off unless the row says
 otherwise. runs/runs.rst has every run.
 
@@ -35,9 +45,10 @@ otherwise. runs/runs.rst has every run.
 | Core clock, top | 941 ps in both modes, every corner | setup +2.6 ps at SS, hold +3.5 ps at FF, in both modes at every corner; output hold and the AXI4-Lite ports pass | sign-off |
 | Flat timing through the hierarchy | 941 ps, both modes, SS and FF | setup +1.4 ps at SS; hold +15.3 ps at SS and +5.8 ps at FF, both modes | `check-flat-timing` |
 | Engine views at the top | within 10 ps of flat timing | inputs -12.4 to +2.0 ps in setup, one SS hold check at 10.2 ps; outputs up to 33.4 ps (SS) and 35.7 ps (FF) optimistic in setup | `handoff-check` (fails) |
-| Throughput, lesser port | at least 47.1 bytes/cycle | 59.25 bytes/cycle | bench `+test=workload` |
+| Throughput, lesser port | at least 47.1 bytes/cycle | 59.25 bytes/cycle (main: 59.56) | bench `+test=workload` |
+| 400G line rate with spread contexts, both ports saturated | at least 1.00 of line rate at 80 and 140 bytes | main: 1.019 at 80 bytes, 1.036 at 140 bytes (release 1.0's RTL: 0.935 and 0.985) | bench `+test=small` |
 | Throughput, one context | 32 bytes/cycle (one engine) | 5.33 bytes/cycle at 64 bytes, 26.32 at 1,500 bytes | bench `+test=workload` |
-| Result latency, 64-byte frame | at most 24 cycles | 24 cycles | bench `+test=latency` |
+| Result latency, 64-byte frame | at most 24 cycles | 24 cycles (main: 24) | bench `+test=latency` |
 | Engine cells | about 21,000 planned, 63,000 at sign-off (1.5 x 42,000) | 47,403 logic cells, 51,230 placed | sign-off |
 | Top cells, engines excluded | about 18,000 planned, at most 54,000 in the synthesized netlist (1.5 x 36,000) | 26,068 synthesized (sign-off's `size` check passes); 56,295 cells after routing, with the flow's repair and hold buffers | sign-off, `check-final-cells` |
 | SLVT share | at most 28% of cells | 3.87% in the top, 2.89% of 261,215 cells with the engines | `check-final-cells` |
@@ -84,7 +95,11 @@ Closed:
   beside it at commit 3792b11, over the 20-minute aim. The mutant proofs take tens of GB, so
   the steps run one after the other.
 
-Open (each with its figure in signoff/pending):
+Open (each with its figure in signoff/pending, or below):
+- The layout and sign-off of the current RTL. Run 23 rebuilds the top from synthesis on the
+  unchanged engine (runs/run23_top.rst). The top's new logic is a store of two 638-bit entries
+  in front of each engine (5,104 flip-flops) and eight clk output registers at the AXI4-Lite
+  port with multicycle paths.
 - `handoff-check`: the LEF and SDC checks pass, and the inputs are within its 10 ps but for one
   hold check at SS (`u_engine_3/in_data[293]`, 10.2 ps). The output arcs, as
   `write_timing_model` writes them, read 4.7 to 35.7 ps optimistic in setup and up to 21.7 ps
