@@ -391,3 +391,13 @@ corners. Runs used 8 threads for the engine and 4 to 8 for the top, and trials 4
      - not run
      - trunk 215.4 to 216.7 ps to the engine pins, port register skew 20.1 ps
      - trial15_top_clock.rst
+   * - 23
+     - ``marina_csum``
+     - global placement on the repaired RTL (shared two-entry store at each engine), timing repair stopped
+     - -1,778.9 before repair (-2,605.2 and -2,448.4 with two entries per port)
+     - -241,013
+     - not run
+     - not run
+     - not run
+     - 50,469 synthesized outside the engines; crossbar 46,851 after resizing
+     - run23_top.rst
