@@ -64,7 +64,7 @@ otherwise. runs/runs.rst has every run.
 | Plain channels at the top | at most 12 um | 11.448 um between the engine columns | the floorplan of run 19t on |
 | Static IR drop | at most 3% at 1.25 x virus current (0.4% engine, 2.0% top at the virus current) | engine 0.28% (50.2 mW); top 1.64% on VDD and 1.93% on VSS (280.9 mW); flat 2.764% at 1.25 x on VSS at `u_engine_0` | sign-off, `check-ir-flat` |
 | Coverage | 90% of lines and branches at both levels | 100% and 100% at both levels | sign-off |
-| Mutants | 26 of 30 and 14 of 20 at each level | engine 28/30 and 20/20; top 29/30 and 19/20 with the engine's modules left to their own level | sign-off |
+| Mutants | 26 of 30 and 14 of 20 at each level | engine 28/30 and 20/20; top 29/30 and 19/20 with the engine's modules left to their own level (main, in CI at e4e9b65: engine 28/30 and 20/20, top 29/30 and 20/20) | sign-off |
 | Power virus access rates | every staging, context and reorder macro every cycle | 0.500, 0.500 and 1.000 accesses per macro per cycle, the most that the function allows (runs/ir/ir_virus.rst) | bench `+test=virus` |
 | Release run time | one session of 8 hours, with room to land | 5 h 28 min from an empty build to the end of the own checks, on a build machine of 15 cores | run 22 |
 
@@ -90,16 +90,20 @@ Closed:
 - CI (`make ci`, 14 steps): the model tests, the function checks of both levels, the own checks'
   bad inputs, the engine through placement and scan stitching with its placed and floorplan
   checks, and `signoff run --early` at both levels, the engine's on its stitched database.
-  `.ci/run` passed in 1,588 s (26.5 minutes) on a clean clone at commit d957a63 with three
-  threads, beside the release run, and in 1,734 s (29 minutes) with eight threads and nothing
-  beside it at commit 3792b11, over the 20-minute aim. The mutant proofs take tens of GB, so
+  `.ci/run` passed in 38 minutes on a clean clone at commit e4e9b65 with three threads, beside
+  the top's placement, and in 1,734 s (29 minutes) with eight threads and nothing beside it at
+  commit 3792b11, over the 20-minute aim. The mutant proofs take tens of GB, so
   the steps run one after the other.
 
 Open (each with its figure in signoff/pending, or below):
-- The layout and sign-off of the current RTL. Run 23 rebuilds the top from synthesis on the
-  unchanged engine (runs/run23_top.rst). The top's new logic is a store of two 638-bit entries
-  in front of each engine (5,104 flip-flops) and eight clk output registers at the AXI4-Lite
-  port with multicycle paths.
+- The layout and sign-off of the current RTL. Run 23 rebuilt the top from synthesis on the
+  unchanged engine and stopped in placement (runs/run23_top.rst). The new store of two 638-bit
+  entries in front of each engine (5,104 flip-flops) makes the crossbar 46,851 cells after the
+  placer's resizing. It fills the spine strip and pushes the dispatch to the strip's east end,
+  and the placement's repair started from -1,779 ps. The fixes that the record gives
+  (placement regions for the dispatch and the AXI4-Lite slave, one port select per engine for
+  the store) are not made. Sign-off's size check passes on this RTL (50,469 synthesized cells
+  outside the engines against 54,000).
 - `handoff-check`: the LEF and SDC checks pass, and the inputs are within its 10 ps but for one
   hold check at SS (`u_engine_3/in_data[293]`, 10.2 ps). The output arcs, as
   `write_timing_model` writes them, read 4.7 to 35.7 ps optimistic in setup and up to 21.7 ps
