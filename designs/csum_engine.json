@@ -35,6 +35,7 @@
       "rtl/lib/csum_clock_divider.sv",
       "rtl/lib/csum_sync.sv",
       "rtl/lib/csum_regfile_128x64.sv",
+      "rtl/top/csum_late_select.sv",
       "rtl/top/csum_ingress.sv",
       "rtl/top/csum_dispatch.sv",
       "rtl/top/csum_crossbar.sv",

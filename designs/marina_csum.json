@@ -18,6 +18,7 @@
     "rtl/engine/engine_context.sv",
     "rtl/engine/engine_result.sv",
     "rtl/engine/csum_engine.sv",
+    "rtl/top/csum_late_select.sv",
     "rtl/top/csum_ingress.sv",
     "rtl/top/csum_dispatch.sv",
     "rtl/top/csum_crossbar.sv",

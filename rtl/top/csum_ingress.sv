@@ -49,6 +49,10 @@ module csum_ingress #(
   logic [1:0]   entry_first;
   logic [1:0]   entry_csum_enable;
   logic [1:0]   entry_crc_enable;
+  logic [1:0]   entry_owned;
+  logic [2:0]   entry_need [2];
+  logic         close_in;
+  logic         open_in;
 
   logic [63:0]  keep;
   logic [127:0] user;
@@ -61,6 +65,11 @@ module csum_ingress #(
   logic [7:0]   allocate_q;
   logic [8:0]   free_q;
   logic [8:0]   free_returned;
+  logic [8:0]   free_after;
+  logic [2:0]   room_q;
+  logic [25:0]  after_grant;
+  logic [25:0]  without_grant;
+  logic [25:0]  next_state;
 
   assign accept = axis_tvalid & ready_q;
   assign axis_tready = ready_q;
@@ -72,6 +81,12 @@ module csum_ingress #(
   // beat, and only an accepted beat advances the pointer and the count.
   assign entry_load[0] = ready_q & ~write_pointer_q;
   assign entry_load[1] = ready_q & write_pointer_q;
+
+  // Decode the reorder words of the incoming beat
+  // Each entry keeps its frame's owner flag and its number of reorder words,
+  // one-hot, so that the dispatch's controls take them through one select.
+  assign close_in = axis_tuser[2] & crc_enable;
+  assign open_in  = axis_tuser[3] & crc_enable;
 
   for (genvar k = 0; k < 2; k++) begin : g_entry
     csum_clock_gate u_entry_gate (
@@ -88,6 +103,8 @@ module csum_ingress #(
     logic         first_q;
     logic         csum_enable_q;
     logic         crc_enable_q;
+    logic         owned_q;
+    logic [2:0]   need_q;
 
     always_ff @(posedge entry_clk[k]) begin
       data_q        <= axis_tdata;
@@ -97,6 +114,8 @@ module csum_ingress #(
       first_q       <= ~in_frame_q;
       csum_enable_q <= csum_enable;
       crc_enable_q  <= crc_enable;
+      owned_q       <= close_in | open_in;
+      need_q        <= {close_in & open_in, close_in ^ open_in, ~(close_in | open_in)};
     end
 
     assign entry_data[k]        = data_q;
@@ -106,6 +125,8 @@ module csum_ingress #(
     assign entry_first[k]       = first_q;
     assign entry_csum_enable[k] = csum_enable_q;
     assign entry_crc_enable[k]  = crc_enable_q;
+    assign entry_owned[k]       = owned_q;
+    assign entry_need[k]        = need_q;
   end
 
   // Track frame boundaries
@@ -117,29 +138,48 @@ module csum_ingress #(
     end
   end
 
+  // Flag a free count that reaches one, two and three reorder words
+  function automatic logic [2:0] room(input logic [8:0] free);
+    return {free >= 9'd3, free >= 9'd2, free >= 9'd1};
+  endfunction
+
   // Advance the two-entry skid buffer
   // The read pointer is kept twice: a binary copy for the dispatch controls
   // and a one-hot copy for the 700 data selects, which map to AO22 cells and
-  // keep the heavy load off the grant path.
+  // keep the heavy load off the grant path. The grant comes late from the
+  // dispatch, so the next state of these registers and of the reorder credit
+  // below is prepared for both of its values, and u_grant_select picks one
+  // with a single level of logic.
+  assign free_after    = head_first ? free_returned - {7'd0, words} : free_returned;
+  assign after_grant   = {~read_pointer_q, data_select_q[0], data_select_q[1], 1'b1,
+                          count_q + {1'b0, accept} - 2'd1,
+                          head_first ? allocate_q + {6'd0, words} : allocate_q,
+                          free_after, room(free_after)};
+  assign without_grant = {read_pointer_q, data_select_q,
+                          (count_q == 2'd0) | ((count_q == 2'd1) & ~accept),
+                          count_q + {1'b0, accept}, allocate_q, free_returned, room(free_returned)};
+
+  csum_late_select #(
+    .WIDTH (26)
+  ) u_grant_select (
+    .select     (grant),
+    .when_set   (after_grant),
+    .when_clear (without_grant),
+    .result     (next_state)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pointer_q  <= 1'b0;
       data_select_q   <= 2'b01;
-    end else if (grant) begin
-      read_pointer_q  <= ~read_pointer_q;
-      data_select_q   <= {data_select_q[0], data_select_q[1]};
-    end
-  end
-
-  // Track occupancy and ready
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
       ready_q         <= 1'b0;
       count_q         <= 2'd0;
       write_pointer_q <= 1'b0;
     end else begin
-      ready_q         <= grant | (count_q == 2'd0) | ((count_q == 2'd1) & ~accept);
-      count_q         <= count_q + {1'b0, accept} - {1'b0, grant};
+      read_pointer_q  <= next_state[25];
+      data_select_q   <= next_state[24:23];
+      ready_q         <= next_state[22];
+      count_q         <= next_state[21:20];
       write_pointer_q <= write_pointer_q ^ accept;
     end
   end
@@ -157,7 +197,7 @@ module csum_ingress #(
   assign crc_close = entry_user[read_pointer_q][2] & entry_crc_enable[read_pointer_q];
   assign crc_open  = entry_user[read_pointer_q][3] & entry_crc_enable[read_pointer_q];
 
-  assign head_owned = crc_close | crc_open;
+  assign head_owned = entry_owned[read_pointer_q];
   assign head_owner = entry_user[read_pointer_q][81:80];
 
   // Count the kept bytes
@@ -176,7 +216,9 @@ module csum_ingress #(
   assign words      = 2'd1 + {1'b0, crc_close} + {1'b0, crc_open};
   assign take_words = grant & head_first;
 
-  assign head_reorder_ok = (free_q[8:2] != 7'd0) | (free_q[1:0] >= words);
+  // The head has room when the free count reaches its words: room_q holds
+  // free_q >= 3, >= 2 and >= 1, registered beside free_q.
+  assign head_reorder_ok = (room_q & entry_need[read_pointer_q]) != 3'd0;
 
   assign free_returned = free_q + {8'd0, retire};
 
@@ -184,13 +226,11 @@ module csum_ingress #(
     if (!core_rst_n) begin
       allocate_q <= 8'd0;
       free_q     <= 9'd256;
+      room_q     <= 3'b111;
     end else begin
-      if (take_words) begin
-        allocate_q <= allocate_q + {6'd0, words};
-        free_q     <= free_returned - {7'd0, words};
-      end else begin
-        free_q     <= free_returned;
-      end
+      allocate_q <= next_state[19:12];
+      free_q     <= next_state[11:3];
+      room_q     <= next_state[2:0];
     end
   end
 
@@ -212,6 +252,9 @@ module csum_ingress #(
   // Check the credit range
   a_free_range: assert property (@(posedge clk) disable iff (!core_rst_n)
     free_q <= 9'd256);
+
+  a_room: assert property (@(posedge clk) disable iff (!core_rst_n)
+    room_q == room(free_q));
 
   a_load_free: assert property (@(posedge clk) disable iff (!rst_n)
     !ready_q || count_q != 2'd2);
