@@ -232,6 +232,7 @@ TOP_FLOORPLAN_INPUTS = $(PROJECT_ROOT)/flow/marina_csum/config.mk \
 	$(FLOW_SCRIPTS)/outline_top.tcl \
 	$(FLOW_SCRIPTS)/floorplan_top.tcl \
 	$(FLOW_SCRIPTS)/crossbar_regions.tcl \
+	$(FLOW_SCRIPTS)/unit_regions.tcl \
 	$(FLOW_SCRIPTS)/tie_buffers.tcl \
 	$(FLOW_SCRIPTS)/pdn_top.tcl
 TOP_PLACE_INPUTS = $(PROJECT_ROOT)/flow/marina_csum/config.mk \

@@ -255,6 +255,19 @@ exception is ``res_ready``, which is a single AND gate after the reorder buffers
 at the top and selects the engine's next result word inside it. It keeps the first split, 376 ps
 for the top and 537 ps for the engine.
 
+The longest path inside the top runs from one ingress's head registers through the dispatch's
+grants of both ports to the other ingress's read pointer and reorder credit. Synthesis maps each
+unit apart and takes every input of a unit as ready at the clock edge, so it put the grant deep
+inside the ingress's next-state logic, and the head flags deep inside the dispatch's. On run 23's
+synthesized netlist, timed without wires, that path arrived at 915 ps and missed setup by 18 ps.
+Each ingress
+therefore prepares the next state of its skid buffer and reorder credit for both values of its
+grant and picks one in ``csum_late_select``, a multiplexer kept as a module of its own, and it
+keeps each entry's owner flag and reorder words, and the room of its free count for one, two and
+three words, in registers, so that the head flags reach the dispatch through one select. On run
+24's netlist, timed the same way, the path arrives at 764 ps with 140 ps of slack, and the bench's
+figures are unchanged.
+
 Resets
 ~~~~~~
 
@@ -367,8 +380,12 @@ about 51,440 cells the engine comes out larger than the estimate above.
 
 The north engines are mirrored (MX) so that every engine's pins face the strip, and each
 engine's clock pin is at the middle of that edge. The west column holds the port registers and
-skid buffers, and at its south end the AXI4-Lite slave, the divider and the reset registers. The
-east column holds the four reorder macros, two for each port beside its result pins, and the
+skid buffers. The dispatch and the AXI4-Lite slave are held at the strip's west end, between the
+two ports' skid buffers, by placement regions that guide global placement only: the dispatch in
+the first 35 um of the strip and the slave in the next 60 um, each over the strip's middle band
+between the engines' input bands. Global placement at the top is not timing driven, and without
+them the stores of the crossbar filled the strip and pushed the dispatch to its east end, 480 um
+from the registers that its grants load (run 23). The east column holds the four reorder macros, two for each port beside its result pins, and the
 retire logic. The channel between the west and east engines is a plain channel with repeaters
 and clock buffers only.
 

@@ -43,6 +43,12 @@ export TOP_CHANNEL             = 11.448
 # Band of the strip in front of each engine's pins for its input drivers
 # A 20 um band left 113 other cells without a legal place (DPL-0036).
 export TOP_ENGINE_BAND         = 6
+# Regions at the strip's west end, west to east: name, unit, width in um
+# (unit_regions.tcl). The dispatch synthesizes to 262 um2 and the AXI4-Lite
+# slave to 301 um2; each box spans the 39.6 um between the input bands.
+export TOP_UNIT_REGIONS        = dispatch u_dispatch 35 lite u_lite_regs 60
+# Each ingress port in the half of the west column beside its pins
+export TOP_PORT_REGIONS        = tx_ingress u_tx_ingress north rx_ingress u_rx_ingress south
 export PRE_FLOORPLAN_TCL       = $(PROJECT_ROOT)/flow/scripts/outline_top.tcl
 export FOOTPRINT_TCL           = $(PROJECT_ROOT)/flow/scripts/floorplan_top.tcl
 export MACRO_ROWS_HALO_X       = 2.16
@@ -68,3 +74,11 @@ export PRE_DETAIL_PLACE_TCL    = $(PROJECT_ROOT)/flow/scripts/crossbar_release.t
 # Place without timing: the timing-driven pass crashes OpenROAD at the top
 # (an assertion in OpenSTA's required times while buffers are removed).
 export GPL_TIMING_DRIVEN       = 0
+# Place without the routability pass: on the shared-store crossbar it read
+# 72% of the routing tiles as overflowed, inflated the cells until the strip
+# could not hold them and stopped at an overflow of 0.167, with 5,072 cells
+# over the engines after resizing. Legalization then moved cells up to 113 um
+# and took 26 minutes, and repair started at -510 ps. Without it (run 24),
+# wire length after legalization fell from 1.67 to 1.40 m, no cell moved
+# more than 71 um, and repair started at -189 ps.
+export GPL_ROUTABILITY_DRIVEN  = 0

@@ -1,6 +1,6 @@
 # Crossbar region release
 
-# Drop the crossbar regions before the first legalization
+# Drop the crossbar and unit regions before the first legalization
 # The regions guide global placement only. Buffers that repair places inside
 # a region belong to no group, and detailed placement could not legalize
 # them there (DPL-0036), so the drivers are left where global placement put
@@ -8,17 +8,17 @@
 set block [ord::get_db_block]
 set released 0
 foreach group [$block getGroups] {
-  if { [string match *_inputs [$group getName]] } {
+  if { [string match *_inputs [$group getName]] || [string match *_units [$group getName]] } {
     odb::dbGroup_destroy $group
   }
 }
 foreach region [$block getRegions] {
-  if { [string match *_inputs [$region getName]] } {
+  if { [string match *_inputs [$region getName]] || [string match *_units [$region getName]] } {
     odb::dbRegion_destroy $region
     incr released
   }
 }
-puts "crossbar regions: $released released"
+puts "crossbar and unit regions: $released released"
 
 source $::env(PROJECT_ROOT)/flow/scripts/ingress_handshake.tcl
 

@@ -176,5 +176,8 @@ puts "floorplan: 4 engines, 4 reorder banks, [llength [$block getBTerms]] pins"
 # Hold the crossbar's outputs in front of each engine
 source $::env(PROJECT_ROOT)/flow/scripts/crossbar_regions.tcl
 
+# Hold the dispatch and the AXI4-Lite slave at the strip's west end
+source $::env(PROJECT_ROOT)/flow/scripts/unit_regions.tcl
+
 # Remove the buffers of constants before the flow's tie repair
 source $::env(PROJECT_ROOT)/flow/scripts/tie_buffers.tcl
