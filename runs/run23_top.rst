@@ -43,7 +43,10 @@ end beside the reorder buffers. The placement's timing repair started from:
 
    0* | ... | -1778.893 | -241013.0 | -322679.5 | 720 | u_rx_ingress/data_select_q\[0\]$_SDFFE_PN1P_/D
 
-The repair was stopped with the session; no run went past placement.
+The repair itself ran to its end (its log, read in the next session) and left -1,019.5 ps,
+TNS -155,509 ps over 681 endpoints, with the worst path from the dispatch's slot counts to
+``u_rx_ingress/data_select_q[1]`` through 20 wire buffers, and -982.0 ps on the AXI4-Lite read
+data, whose slave was spread over the west column and the strip. No run went past placement.
 
 .. image:: run23_placed.png
 

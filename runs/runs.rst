@@ -393,11 +393,21 @@ corners. Runs used 8 threads for the engine and 4 to 8 for the top, and trials 4
      - trial15_top_clock.rst
    * - 23
      - ``marina_csum``
-     - global placement on the repaired RTL (shared two-entry store at each engine), timing repair stopped
-     - -1,778.9 before repair (-2,605.2 and -2,448.4 with two entries per port)
-     - -241,013
+     - placement on the repaired RTL (shared two-entry store at each engine)
+     - -1,019.5 after repair, -1,778.9 before (-2,605.2 and -2,448.4 with two entries per port)
+     - -155,509
      - not run
      - not run
      - not run
      - 50,469 synthesized outside the engines; crossbar 46,851 after resizing
      - run23_top.rst
+   * - 24
+     - ``marina_csum``
+     - global routing on commit 75f7f6f's RTL, placement with unit regions and no routability pass; stopped
+     - +0.3 after placement repair (-189.0 before), -4.4 at the placement check
+     - -9.6
+     - +10.1 after the tree
+     - 65,673 (H 39,372, V 26,301)
+     - not run
+     - 1.40 m of wire after legalization; the crossbar's port stages 120 to 250 um into the strip
+     - run24_top.rst

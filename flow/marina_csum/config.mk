@@ -43,12 +43,14 @@ export TOP_CHANNEL             = 11.448
 # Band of the strip in front of each engine's pins for its input drivers
 # A 20 um band left 113 other cells without a legal place (DPL-0036).
 export TOP_ENGINE_BAND         = 6
-# Regions at the strip's west end, west to east: name, unit, width in um
-# (unit_regions.tcl). The dispatch synthesizes to 262 um2 and the AXI4-Lite
-# slave to 301 um2; each box spans the 39.6 um between the input bands.
-export TOP_UNIT_REGIONS        = dispatch u_dispatch 35 lite u_lite_regs 60
+# Regions at the strip's west end, west to east: name, cells, width in um
+# (unit_regions.tcl). The crossbar's two port stages hold 2,552 flip-flops
+# (970 um2 with their clock gates after the tree), the dispatch synthesizes
+# to 262 um2 and the AXI4-Lite slave to 301 um2; each box spans the 39.6 um
+# between the input bands.
+export TOP_UNIT_REGIONS        = spine u_crossbar/g_port* 45 dispatch u_dispatch/* 35 lite u_lite_regs/* 60
 # Each ingress port in the half of the west column beside its pins
-export TOP_PORT_REGIONS        = tx_ingress u_tx_ingress north rx_ingress u_rx_ingress south
+export TOP_PORT_REGIONS        = tx_ingress u_tx_ingress/* north rx_ingress u_rx_ingress/* south
 export PRE_FLOORPLAN_TCL       = $(PROJECT_ROOT)/flow/scripts/outline_top.tcl
 export FOOTPRINT_TCL           = $(PROJECT_ROOT)/flow/scripts/floorplan_top.tcl
 export MACRO_ROWS_HALO_X       = 2.16
