@@ -135,6 +135,13 @@ module marina_csum_tb;
   real period_ns = 0.941;
   longint watchdog_cycles = 400000;
 
+  // Power-on forms, and result ready held at 0 until the power-on reset ends
+  localparam int POWER_ON_LITE = 0;
+  localparam int POWER_ON_CORE_LATE = 1;
+  localparam int POWER_ON_JOINT = 2;
+  int power_on_form = POWER_ON_JOINT;
+  bit power_on_hold = 1'b1;
+
   // Bench state
   longint cycle = 0;
   int errors = 0;
@@ -166,8 +173,6 @@ module marina_csum_tb;
   int traffic_mode [2];
   int traffic_left [2];
   int virus_step [2];
-  int spread_len = 80;
-  int spread_turn [2][4];
   frame_c virus_sent [$];
   int port_ctx [2][$];
   stream_c streams [1024];
@@ -193,8 +198,9 @@ module marina_csum_tb;
   bit design_checks_on = 1'b0;
   longint lite_reset_edge = -1;
 
-  // AXI4-Lite outputs through a joint reset
+  // AXI4-Lite outputs through a joint reset or the power-on reset
   bit quiet_armed = 1'b0;
+  string quiet_label = "joint reset";
   bit quiet_on = 1'b0;
   longint quiet_from = 0;
   int quiet_edges = 0;
@@ -277,7 +283,6 @@ module marina_csum_tb;
       traffic_mode[port] = 0;
       traffic_left[port] = 0;
       virus_step[port] = 0;
-      spread_turn[port] = '{0, 0, 0, 0};
       window_bytes[port] = 0;
       window_beats[port] = 0;
       window_frames[port] = 0;
@@ -326,6 +331,17 @@ module marina_csum_tb;
     end
   end
 
+  // Note the power-on outputs before the first clk edge, so that an s_axil_aclk rise there counts
+  initial begin
+    real period = 0.941;
+    void'($value$plusargs("period_ns=%f", period));
+    #(period / 4.0);
+    q_aclk = s_axil_aclk;
+    $display("[0] power-on: s_axil_aclk %0d, awready %0d wready %0d arready %0d bvalid %0d rvalid %0d bresp %0d rresp %0d rdata %08h before the first clk edge",
+             s_axil_aclk, s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid, s_axil_bresp,
+             s_axil_rresp, s_axil_rdata);
+  end
+
   // Build a frame of random bytes
   function automatic frame_c new_frame(int port, int len);
     frame_c f = new(port, len);
@@ -372,6 +388,16 @@ module marina_csum_tb;
     frame_c f = new_frame(port, len);
     f.desc = make_desc(port == 1, 1'b1, 1'b1, 1'b0, 14, 30, 20, 0, 16'(rnd()), ctx, 0);
     f.label = $sformatf("ctx%0d idle close", ctx);
+    return f;
+  endfunction
+
+  // Frame that opens a digest running past its end, on a context drawn from the port's set
+  // It reserves a checksum word and an opening word, which is a skip word.
+  function automatic frame_c spread_frame(int port, int len);
+    int ctx = port_ctx[port][rnd_range(0, port_ctx[port].size() - 1)];
+    frame_c f = new_frame(port, len);
+    f.desc = make_desc(port == 1, 1'b1, 1'b0, 1'b1, 14, 30, 0, rnd_range(0, len - 1), 16'(rnd()), ctx, len + 100);
+    f.label = $sformatf("ctx%0d spread", ctx);
     return f;
   endfunction
 
@@ -448,7 +474,6 @@ module marina_csum_tb;
   localparam int MODE_VIRUS = 2;
   localparam int MODE_PLAIN64 = 3;
   localparam int MODE_RANDOM = 4;
-  localparam int MODE_SPREAD = 5;
 
   function automatic bit streams_ready(int port);
     if (port_ctx[port].size() == 0)
@@ -482,20 +507,6 @@ module marina_csum_tb;
         return plain_frame(port, 64, verify, 50);
       end
 
-      // Opening region past the frame end, so one checksum word and one skip word a frame
-      // The engine is drawn at random and its contexts are taken in turn, as if the port had
-      // far more contexts than were seeded, so no frame waits for its own row's write-back.
-      MODE_SPREAD: begin
-        int engine = rnd_range(0, 3);
-        int ctx = port_ctx[port][engine + 4 * (spread_turn[port][engine] % (port_ctx[port].size() / 4))];
-        int crc_start = rnd_range(14, spread_len - 1);
-        frame_c f = new_frame(port, spread_len);
-        spread_turn[port][engine]++;
-        f.desc = make_desc(verify, 1'b1, 1'b0, 1'b1, 14, 30, 0, crc_start, 16'(rnd()), ctx,
-                           spread_len - crc_start + rnd_range(1, 2000));
-        f.label = $sformatf("ctx%0d spread", ctx);
-        return f;
-      end
       MODE_RANDOM: begin
         frame_c f;
         if (streams_ready(port) && chance(40)) begin
@@ -878,22 +889,25 @@ module marina_csum_tb;
       read_cur.t_perform = cycle;
   endfunction
 
-  // AXI4-Lite outputs through an armed joint reset
-  function automatic void joint_reset_watch(bit lite_rise);
+  // AXI4-Lite outputs through an armed reset
+  // A power-on watch takes s_axil_aclk rises from the first clk edge on, which
+  // the handshake model skips.
+  function automatic void lite_quiet_watch(bit aclk_rise);
     if (!quiet_armed)
       return;
 
     // Start at the third clk edge with both resets low, or at an earlier s_axil_aclk edge in reset
-    if (!quiet_on && quiet_after == 0 && !q_aresetn && (both_low_cycles >= 3 || lite_rise)) begin
+    if (!quiet_on && quiet_after == 0 && !q_aresetn && (both_low_cycles >= 3 || aclk_rise)) begin
       quiet_on = 1;
       quiet_from = cycle;
       quiet_edges = 0;
       quiet_bad = 0;
-      if (lite_rise)
-        $display("[%0d] joint reset: AXI4-Lite outputs watched from the first s_axil_aclk edge with s_axil_aresetn low",
-                 cycle);
+      if (aclk_rise)
+        $display("[%0d] %s: AXI4-Lite outputs watched from the first s_axil_aclk edge with s_axil_aresetn low",
+                 cycle, quiet_label);
       else
-        $display("[%0d] joint reset: AXI4-Lite outputs watched from the third clk edge with both resets low", cycle);
+        $display("[%0d] %s: AXI4-Lite outputs watched from the third clk edge with both resets low", cycle,
+                 quiet_label);
     end
 
     // Check every output while the edge just passed saw s_axil_aresetn low
@@ -902,8 +916,8 @@ module marina_csum_tb;
       if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0 || s_axil_bvalid !== 1'b0 ||
           s_axil_rvalid !== 1'b0 || s_axil_bresp !== 2'b00 || s_axil_rresp !== 2'b00 || s_axil_rdata !== 32'h0) begin
         if (quiet_bad == 0)
-          fail($sformatf("AXI4-Lite outputs in a joint reset, watched since cycle %0d: awready %0d wready %0d arready %0d bvalid %0d rvalid %0d bresp %0d rresp %0d rdata %08h, all must be 0",
-                         quiet_from, s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid,
+          fail($sformatf("AXI4-Lite outputs in the %s, watched since cycle %0d: awready %0d wready %0d arready %0d bvalid %0d rvalid %0d bresp %0d rresp %0d rdata %08h, all must be 0",
+                         quiet_label, quiet_from, s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid,
                          s_axil_rvalid, s_axil_bresp, s_axil_rresp, s_axil_rdata));
         quiet_bad++;
       end
@@ -912,18 +926,18 @@ module marina_csum_tb;
     if (quiet_on) begin
       quiet_on = 0;
       quiet_after = 0;
-      $display("[%0d] joint reset: AXI4-Lite outputs not 0 at %0d of %0d clk edges up to the release of s_axil_aresetn",
-               cycle, quiet_bad, quiet_edges);
+      $display("[%0d] %s: AXI4-Lite outputs not 0 at %0d of %0d clk edges up to the release of s_axil_aresetn",
+               cycle, quiet_label, quiet_bad, quiet_edges);
     end
 
     // Check the readies that the first two s_axil_aclk edges after the release sample
-    if (lite_rise && q_aresetn && quiet_edges > 0) begin
+    if (aclk_rise && q_aresetn && quiet_edges > 0) begin
       quiet_after++;
       if (q_awready || q_wready || q_arready)
-        fail($sformatf("AXI4-Lite readies at s_axil_aclk edge %0d after s_axil_aresetn rose: awready %0d wready %0d arready %0d, expected 0",
-                       quiet_after, q_awready, q_wready, q_arready));
+        fail($sformatf("AXI4-Lite readies at s_axil_aclk edge %0d after s_axil_aresetn rose from the %s: awready %0d wready %0d arready %0d, expected 0",
+                       quiet_after, quiet_label, q_awready, q_wready, q_arready));
       if (quiet_after == 2) begin
-        $display("[%0d] joint reset: readies checked at the first two s_axil_aclk edges after the release", cycle);
+        $display("[%0d] %s: readies checked at the first two s_axil_aclk edges after the release", cycle, quiet_label);
         quiet_armed = 0;
         quiet_after = 0;
         quiet_edges = 0;
@@ -1030,6 +1044,7 @@ module marina_csum_tb;
   // One bench step per falling clock edge
   always @(negedge clk) begin
     bit reset_edge;
+    bit aclk_rise;
     bit lite_rise;
 
     cycle++;
@@ -1091,8 +1106,9 @@ module marina_csum_tb;
       end
 
     // AXI4-Lite edge
-    lite_rise = s_axil_aclk && !q_aclk && cycle > 2;
-    joint_reset_watch(lite_rise);
+    aclk_rise = s_axil_aclk && !q_aclk;
+    lite_rise = aclk_rise && cycle > 2;
+    lite_quiet_watch(aclk_rise);
     if (lite_rise)
       lite_edge();
 
@@ -1107,7 +1123,7 @@ module marina_csum_tb;
     rst_n = rst_n_req;
     for (int port = 0; port < 2; port++) begin
       drive_port(port);
-      res_ready[port] = chance(res_ready_pct[port]);
+      res_ready[port] = chance(res_ready_pct[port]) && !power_on_hold;
     end
     if (lite_rise)
       lite_drive();
@@ -1385,19 +1401,40 @@ module marina_csum_tb;
       lite_write(REG_CTRL, {30'h0, value});
     endtask
 
-    // Power-up reset of both domains
-    static task automatic reset_both_domains(int core_cycles, int extra_lite);
-      if (aresetn_req) begin
-        aresetn_req = 1'b0;
-        wait_lite_rises(1);
-        @(tick);
-      end
-      rst_n_req = 1'b0;
-      wait_cycles(core_cycles);
+    // Power-on reset in the run's form, s_axil_aresetn low from the first clk edge
+    // The AXI4-Lite reset alone leaves the core unreset, so rst_n follows it
+    // on its own. A waiting frame is queued only once an edge has seen rst_n
+    // low, since tready may be high before that.
+    static task automatic power_on(int core_cycles, frame_c waiting = null);
+      case (power_on_form)
+        POWER_ON_LITE: begin
+          wait_lite_rises(4);
+          aresetn_req = 1'b1;
+          wait_lite_rises(4);
+          $display("[%0d] power-on: s_axil_aresetn released with rst_n high throughout, rst_n now alone", cycle);
+          rst_n_req = 1'b0;
+        end
+        POWER_ON_CORE_LATE: begin
+          @(tick);
+          rst_n_req = 1'b0;
+        end
+        default: ;
+      endcase
+
+      // Hold rst_n, then release the resets still low
+      wait_cycles(2);
+      if (!core_in_reset)
+        fail("bench: rst_n not seen low at power-on");
+      if (waiting != null)
+        send(waiting);
+      wait_cycles(core_cycles - 2);
       rst_n_req = 1'b1;
-      wait_lite_rises(4 + extra_lite);
-      aresetn_req = 1'b1;
+      if (power_on_form != POWER_ON_LITE) begin
+        wait_lite_rises(4);
+        aresetn_req = 1'b1;
+      end
       wait_lite_rises(4);
+      power_on_hold = 0;
     endtask
 
     // Scan mode passes clk to s_axil_aclk, checked in the middle of each clk phase
@@ -1421,9 +1458,9 @@ module marina_csum_tb;
       $display("[%0d] s_axil_aclk followed clk for 4 cycles with scan_mode set", cycle);
     endtask
 
-    // Common start: both resets, then the ID
+    // Common start: the power-on reset, then the ID
     static task automatic bring_up();
-      reset_both_domains(12, 0);
+      power_on(12);
       lite_check(REG_ID, ID_VALUE);
       $display("[%0d] out of reset", cycle);
     endtask
@@ -1633,7 +1670,7 @@ module marina_csum_tb;
       check_counters("latency");
     endtask
 
-    // Minimum frames on both ports, then one context until back-pressure
+    // Minimum frames on both ports, one context until back-pressure, then every short size with spread contexts
     static task automatic test_small();
       longint start;
       longint stalls [2];
@@ -1688,63 +1725,120 @@ module marina_csum_tb;
           fail($sformatf("frames of four contexts on one engine took %.2f cycles each, bound 6", per_frame));
       end
 
-      // Line rate on both ports with contexts spread over the engines
-      pick_contexts(16);
-      seed_port_contexts(0);
-      seed_port_contexts(1);
-      spread_rate(80, 1000);
-      spread_rate(140, 1000);
+      // Every short frame size at its bound, contexts spread over the engines
+      spread_sweep();
       check_counters("small");
     endtask
 
-    // Frames of one length on both ports, each opening a digest on a random engine
-    // A 400G port brings a frame of L bytes every (L + 20) / 47.06 cycles, counting preamble and gap.
-    static task automatic spread_rate(int len, int frames);
-      int warm_up = 64;
-      longint base [2];
-      longint start [2];
-      longint finish [2];
-      longint limit;
-      real bound = real'(frames) * real'(len + 20) / 47.06;
-      real ratio = 0.0;
-      spread_len = len;
-      res_ready_pct = '{100, 100};
-      base = frames_in;
-      start = '{-1, -1};
-      finish = '{-1, -1};
-      set_traffic(MODE_SPREAD, warm_up + frames + 16);
-      $display("[%0d] small: %0d-byte frames on both ports, contexts spread, %0d after %0d to warm up", cycle, len,
-               frames, warm_up);
+    // Seed enabled idle rows for every context of both ports
+    // Each seed writes only CTX_SEL and CTX_CMD, since CTX_STATE and CTX_COUNT
+    // keep their values, and the busy poll of one seed runs beside the CTX_SEL
+    // write of the next.
+    static task automatic seed_port_sets();
+      lite_req_c poll;
+      int polled;
+      longint start = cycle;
+      lite_write(REG_CTX_STATE, 32'hFFFFFFFF);
+      lite_write(REG_CTX_COUNT, 32'h80000000);
+      for (int port = 0; port < 2; port++)
+        foreach (port_ctx[port][index]) begin
+          lite_req_c select = post_write(REG_CTX_SEL, 32'(port_ctx[port][index]));
+          if (poll != null) begin
+            wait_done(poll);
+            if (poll.rdata[0])
+              seed_wait(polled);
+          end
+          wait_done(select);
+          lite_write(REG_CTX_CMD, 32'h1);
+          poll = post_read(REG_CTX_CMD);
+          polled = port_ctx[port][index];
+        end
+      wait_done(poll);
+      if (poll.rdata[0])
+        seed_wait(polled);
+      $display("[%0d] small: %0d + %0d contexts seeded in %0d cycles", cycle, port_ctx[0].size(), port_ctx[1].size(),
+               cycle - start);
+    endtask
 
-      // Time the first beats of frames warm_up and warm_up + frames on each port
-      limit = cycle + 8 * frames + 2000;
-      while ((finish[0] < 0 || finish[1] < 0) && cycle < limit) begin
-        @(tick);
-        for (int port = 0; port < 2; port++) begin
-          if (start[port] < 0 && frames_in[port] - base[port] >= warm_up)
-            start[port] = cycle;
-          if (finish[port] < 0 && frames_in[port] - base[port] >= warm_up + frames)
-            finish[port] = cycle;
+    // Both ports saturated at each short frame size, against the least rate that the limits allow
+    static task automatic spread_sweep();
+      int sizes [9] = '{64, 65, 74, 75, 79, 80, 129, 133, 140};
+      real least = 0.0;
+      int least_len = 0;
+      pick_contexts(256);
+      seed_port_sets();
+      set_ctrl(2'b11);
+      res_ready_pct = '{100, 100};
+      foreach (sizes[index]) begin
+        real ratio;
+        spread_rate(sizes[index], ratio);
+        if (index == 0 || ratio < least) begin
+          least = ratio;
+          least_len = sizes[index];
         end
       end
-      set_traffic(MODE_SPREAD, 0);
+      $display("[%0d] small: least ratio to the bound %.3f, at %0d-byte frames", cycle, least, least_len);
+      $display("FIGURE spread_min_bound_ratio %.3f", least);
+    endtask
 
-      // Compare each port with line rate
+    // Frames of one length back to back on both ports, each on a random context of its port
+    // The rate is taken at the ingress, between the last beats of the frame at
+    // one eighth of the run and of the last frame. A frame's bound is the
+    // longest of its line time (L + 20 bytes at 47.06 bytes a cycle), its
+    // beats and its two reserved result words.
+    static task automatic spread_rate(int len, output real ratio);
+      int frames = (110000 / (len + 20) > 300) ? 110000 / (len + 20) : 300;
+      int first = frames / 8;
+      int counted = frames - 1 - first;
+      real line = real'(len + 20) / 47.06;
+      int beats = (len + 63) / 64;
+      real per_frame;
+      string limit = "";
+      frame_c sent [2][$];
+      longint deadline;
+
+      // Name every limit that sets the bound
+      per_frame = (line > real'(beats)) ? line : real'(beats);
+      per_frame = (per_frame > 2.0) ? per_frame : 2.0;
+      if (line == per_frame)
+        limit = "line rate";
+      if (real'(beats) == per_frame)
+        limit = {limit, (limit == "") ? "" : ", ", "one beat a cycle"};
+      if (per_frame == 2.0)
+        limit = {limit, (limit == "") ? "" : ", ", "one result word a cycle"};
+
+      // Queue every frame, so each first beat follows the last beat before it
+      for (int index = 0; index < frames; index++)
+        for (int port = 0; port < 2; port++) begin
+          frame_c f = spread_frame(port, len);
+          sent[port].push_back(f);
+          send(f);
+        end
+      $display("[%0d] small: %0d-byte frames, %0d on each port, bound %.3f cycles a frame (%s)", cycle, len, frames,
+               per_frame, limit);
+
+      // Wait for both last beats
+      deadline = cycle + 8 * frames + 2000;
+      while ((sent[0][frames - 1].t_last < 0 || sent[1][frames - 1].t_last < 0) && cycle < deadline)
+        @(tick);
+
+      // Compare each port with the bound
       for (int port = 0; port < 2; port++) begin
-        longint cycles = finish[port] - start[port];
-        real port_ratio = (finish[port] < 0) ? 0.0 : bound / real'(cycles);
-        $display("[%0d] small: port %0d took %0d cycles for %0d frames of %0d bytes, line rate %.0f, %.3f of line rate",
-                 cycle, port, cycles, frames, len, bound, port_ratio);
-        if (finish[port] < 0)
-          fail($sformatf("port %0d: %0d-byte frames with spread contexts, %0d of %0d accepted after warm-up", port, len,
-                         frames_in[port] - base[port] - warm_up, frames));
+        longint cycles = sent[port][frames - 1].t_last - sent[port][first].t_last;
+        real bound = real'(counted) * per_frame;
+        real port_ratio = (sent[port][frames - 1].t_last < 0) ? 0.0 : bound / real'(cycles);
+        $display("[%0d] small: port %0d, %0d-byte frames: %0d frames in %0d cycles after frame %0d, bound %.0f, ratio %.3f",
+                 cycle, port, len, counted, cycles, first, bound, port_ratio);
+        if (sent[port][frames - 1].t_last < 0)
+          fail($sformatf("port %0d: %0d-byte frames with spread contexts, last beat not taken by cycle %0d", port, len,
+                         deadline));
         else if (real'(cycles) > bound)
-          fail($sformatf("port %0d: %0d frames of %0d bytes with spread contexts took %0d cycles, 400G line rate allows %.0f",
-                         port, frames, len, cycles, bound));
+          fail($sformatf("port %0d: %0d frames of %0d bytes with spread contexts took %0d cycles, the bound is %.0f (%s)",
+                         port, counted, len, cycles, bound, limit));
         if (port == 0 || port_ratio < ratio)
           ratio = port_ratio;
       end
-      $display("FIGURE spread_%0d_line_rate_ratio %.3f", len, ratio);
+      $display("FIGURE spread_%0d_bound_ratio %.3f", len, ratio);
       drain($sformatf("%0d-byte frames with spread contexts", len));
     endtask
 
@@ -2866,17 +2960,15 @@ module marina_csum_tb;
       check_counters("reset_lite");
     endtask
 
-    // Power-on reset of both domains with a frame waiting on tx, CTRL never written
+    // Power-on reset with a frame waiting on tx, CTRL never written
     static task automatic power_on_frame();
       frame_c f = new_frame(0, 45);
       int accepted;
       f.desc = make_desc(1'b1, 1'b1, 1'b0, 1'b0, 40, 40, 0, 0, 16'hF553, 0, 0);
       f.label = "power-on";
       model_frame(f, 2'b11);
-      quiet_armed = 1;
       collect_begin(0);
-      send(f);
-      reset_both_domains(12, 0);
+      power_on(12, f);
       collect_end(0, 1);
       lite_check(REG_ID, ID_VALUE);
 
@@ -2908,6 +3000,7 @@ module marina_csum_tb;
       // Drop both resets right after an s_axil_aclk edge
       wait_aclk(1'b0);
       quiet_armed = 1;
+      quiet_label = "joint reset";
       aresetn_req = 1'b0;
       rst_n_req = 1'b0;
       wait_cycles(2);
@@ -3284,9 +3377,27 @@ module marina_csum_tb;
         fail($sformatf("bench: CRC32c reference gives %08h", ~state));
     end
 
-    $display("[0] run %s, seed %0d, clk period %.3f ns", test_name, seed, period_ns);
+    // Pick the power-on form from the run's name and seed, unless +power_on gives it
+    power_on_form = int'(seed % 3);
+    foreach (test_name[index])
+      power_on_form = (power_on_form + int'(test_name[index])) % 3;
+    void'($value$plusargs("power_on=%d", power_on_form));
+    case (power_on_form)
+      POWER_ON_LITE: quiet_label = "power-on reset, s_axil_aresetn alone";
+      POWER_ON_CORE_LATE: quiet_label = "power-on reset, rst_n low from the third clk edge";
+      default: begin
+        power_on_form = POWER_ON_JOINT;
+        quiet_label = "power-on reset, both resets low from the first clk edge";
+      end
+    endcase
+    rst_n = (power_on_form != POWER_ON_JOINT);
+    rst_n_req = rst_n;
+    q_rst_n = rst_n;
+    quiet_armed = 1;
+
+    $display("[0] run %s, seed %0d, clk period %.3f ns, %s", test_name, seed, period_ns, quiet_label);
     case (test_name)
-      "lite", "random": watchdog_cycles = 60000;
+      "lite", "random", "small": watchdog_cycles = 60000;
       default: watchdog_cycles = 30000;
     endcase
     case (test_name)

@@ -9,6 +9,10 @@ module marina_csum_xprop_tb;
   localparam int LITE_FIRST = 5;
   localparam int LITE_OUTPUTS = 8;
 
+  // Power-on forms: rst_n low from the third clk edge, or with s_axil_aresetn from the first
+  localparam int POWER_ON_CORE_LATE = 1;
+  localparam int POWER_ON_JOINT = 2;
+
   logic clk = 1'b0;
   logic rst_n = 1'b0;
   logic s_axil_aresetn = 1'b0;
@@ -36,7 +40,11 @@ module marina_csum_xprop_tb;
   int rises;
   logic previous_lite;
 
+  int power_on;
   int reset_edge;
+  int both_low;
+  int watch_from;
+  logic previous_aclk;
   int reset_samples;
   int reset_bad [OUTPUTS];
   int first_reset_bad [OUTPUTS];
@@ -151,14 +159,22 @@ module marina_csum_xprop_tb;
     return index == 5 || index == 6 || index == 9;
   endfunction
 
-  // Sample the AXI4-Lite outputs of the joint reset from its third clk edge on
-  // The slave's clock stops at 0 from that edge, so its outputs must come from reset.
+  // Sample the AXI4-Lite outputs from the first clk edge that may raise s_axil_aclk in reset
+  // An unknown s_axil_aclk counts as a rise there, since the edge may be one.
+  // The watch starts at the third edge with both resets low at the latest.
   task automatic sample_in_reset();
+    logic may_rise;
     reset_edge++;
-    if (reset_edge < 3)
+    may_rise = previous_aclk !== 1'b1 && s_axil_aclk !== 1'b0;
+    previous_aclk = s_axil_aclk;
+    both_low = (rst_n === 1'b0 && s_axil_aresetn === 1'b0) ? both_low + 1 : 0;
+    if (watch_from < 0 && s_axil_aresetn === 1'b0 && (may_rise || both_low >= 3)) begin
+      watch_from = reset_edge;
+      $display("xprop: AXI4-Lite outputs sampled from clk edge %0d, where %0s, X or 1 fails", reset_edge,
+               may_rise ? "s_axil_aclk may rise with s_axil_aresetn low" : "both resets have been low for 3 edges");
+    end
+    if (watch_from < 0 || s_axil_aresetn !== 1'b0)
       return;
-    if (reset_edge == 3)
-      $display("xprop: AXI4-Lite outputs sampled from clk edge 3 of the joint reset, X or 1 fails");
     reset_samples++;
     for (int index = LITE_FIRST; index < LITE_FIRST + LITE_OUTPUTS; index++) begin
       if (output_not_low(index)) begin
@@ -170,8 +186,24 @@ module marina_csum_xprop_tb;
     end
   endtask
 
+  // Note s_axil_aclk before the first clk edge
   initial begin
+    #100 previous_aclk = s_axil_aclk;
+  end
+
+  initial begin
+    // Pick the power-on form before the first clk edge
+    power_on = POWER_ON_JOINT;
+    void'($value$plusargs("power_on=%d", power_on));
+    if (power_on == POWER_ON_CORE_LATE) begin
+      rst_n = 1'b1;
+    end else begin
+      power_on = POWER_ON_JOINT;
+    end
+
     reset_edge = 0;
+    both_low = 0;
+    watch_from = -1;
     reset_samples = 0;
     for (int index = 0; index < OUTPUTS; index++) begin
       reset_bad[index] = 0;
@@ -179,8 +211,20 @@ module marina_csum_xprop_tb;
       ready_bad[index] = 0;
     end
 
+    // Hold rst_n high for the first two clk edges in the late form
+    if (power_on == POWER_ON_CORE_LATE) begin
+      $display("xprop: s_axil_aresetn low and rst_n high, every register unknown");
+      repeat (2) begin
+        @(negedge clk);
+        sample_in_reset();
+      end
+      rst_n = 1'b0;
+      $display("xprop: rst_n low from the third clk edge");
+    end else begin
+      $display("xprop: both resets low, every register unknown");
+    end
+
     // Hold both resets, rst_n for its minimum of 8 clk cycles
-    $display("xprop: both resets low, every register unknown");
     repeat (8) begin
       @(negedge clk);
       sample_in_reset();
@@ -252,10 +296,10 @@ module marina_csum_xprop_tb;
     for (int index = LITE_FIRST; index < LITE_FIRST + LITE_OUTPUTS; index++) begin
       if (reset_bad[index]) begin
         failed++;
-        $display("xprop: %0s: FAIL in the joint reset, X or 1 at %0d of %0d clk edges, first at edge %0d",
+        $display("xprop: %0s: FAIL in the power-on reset, X or 1 at %0d of %0d clk edges, first at edge %0d",
                  output_name(index), reset_bad[index], reset_samples, first_reset_bad[index]);
       end else begin
-        $display("xprop: %0s: PASS in the joint reset", output_name(index));
+        $display("xprop: %0s: PASS in the power-on reset", output_name(index));
       end
       if (ready_bad[index]) begin
         failed++;

@@ -13,6 +13,8 @@ import time
 
 TOP = "marina_csum"
 BENCH_TOP = "marina_csum_xprop_tb"
+POWER_ON_FORMS = [(2, "both resets low from the first clk edge"),
+                  (1, "rst_n low from the third clk edge")]
 
 
 def tool_version(command):
@@ -130,27 +132,36 @@ def main():
     netlist, netlist_key = elaborate(args, design, sources, models, args.work)
     simulation = compile_bench(args, netlist, netlist_key, models, args.work)
 
-    # Simulate
-    print("xprop: simulating", flush=True)
-    try:
-        result = subprocess.run(["vvp", "-n", simulation], capture_output=True, text=True, timeout=600)
-    except subprocess.TimeoutExpired:
-        sys.exit("xprop: FAIL, simulation timed out")
-    output = result.stdout + result.stderr
-    with open(os.path.join(args.work, "simulation.log"), "w") as handle:
-        handle.write(output)
-    for line in output.splitlines():
-        if line.startswith("xprop") or "ERROR" in line or "FATAL" in line:
-            print(line, flush=True)
+    # Simulate each power-on form
+    # The AXI4-Lite reset alone is left out: the divider is cleared only in a
+    # joint reset, so s_axil_aclk would stay unknown throughout.
+    failed = []
+    logs = []
+    for form, name in POWER_ON_FORMS:
+        print(f"xprop: simulating, {name}", flush=True)
+        try:
+            result = subprocess.run(["vvp", "-n", simulation, f"+power_on={form}"], capture_output=True, text=True,
+                                    timeout=600)
+        except subprocess.TimeoutExpired:
+            sys.exit(f"xprop: FAIL, simulation timed out, {name}")
+        output = result.stdout + result.stderr
+        logs.append(f"# {name}\n{output}")
+        for line in output.splitlines():
+            if line.startswith("xprop") or "ERROR" in line or "FATAL" in line:
+                print(line, flush=True)
 
-    # Name the outputs that failed, in or after the reset
+        # Name the outputs that failed, in or after the reset
+        unknown = list(dict.fromkeys(re.findall(r"^xprop: (\w+): FAIL", output, re.M)))
+        if unknown:
+            print(f"xprop: X, Z or a reset value missed on {', '.join(unknown)}, {name}", flush=True)
+        if result.returncode or unknown or not re.search(r"^xprop: PASS, ", output, re.M):
+            failed.append(name)
+    with open(os.path.join(args.work, "simulation.log"), "w") as handle:
+        handle.write("\n".join(logs))
+
     elapsed = time.time() - started
-    unknown = list(dict.fromkeys(re.findall(r"^xprop: (\w+): FAIL", output, re.M)))
-    if unknown:
-        print(f"xprop: X, Z or a reset value missed on {', '.join(unknown)}", flush=True)
-    passed = result.returncode == 0 and not unknown and re.search(r"^xprop: PASS, ", output, re.M)
-    if not passed:
-        sys.exit(f"xprop: FAIL ({elapsed:.0f} s)")
+    if failed:
+        sys.exit(f"xprop: FAIL, {'; '.join(failed)} ({elapsed:.0f} s)")
     print(f"xprop: PASS ({elapsed:.0f} s)")
 
 
