@@ -50,7 +50,7 @@ target is still missed, the row says so, and the miss stands in the project's li
        engine 0. Port 0 wins at every frame boundary and port 1 carries nothing.
      - serious
      - Ports take a shared engine in turn, frame by frame, and a port that finds the engine's
-       two store entries full waits for the other port's frame only.
+       store entries full waits for the other port's frame only.
      - ``+test=owner``, RTL assertion that the wait stays below 600 cycles
    * - DR-4
      - Load was counted in bytes while the ring fills in whole beats. With 100-byte segments a full

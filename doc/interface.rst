@@ -68,8 +68,8 @@ accepted, as usual for AXI4-Stream.
 Each port accepts a new frame in every cycle if the block has room. Frames that carry
 ``crc_close`` or ``crc_open`` (after the global enables) go to engine ``ctx_id[1:0]``, which owns
 the context, and wait for that engine and for staging space and a descriptor entry in it. Every
-other frame goes to the least-loaded engine that has staging space and a descriptor entry, and
-skips an engine that has none. Every frame also waits for reorder entries of its port.
+other frame goes to the least-loaded engine that has two free staging slots and two free
+descriptor entries and is not taking a frame from the other port, and skips the others. Every frame also waits for reorder entries of its port.
 
 Descriptor
 ----------
@@ -320,7 +320,7 @@ entry at once. Where it says that the order is not fixed, do not rely on either 
 Case                                                                           Outcome
 =============================================================================  ==========
 Both ports start frames in one cycle, neither with a context region            They get different engines. Port 0 chooses first and port 1 chooses among the rest. Both take the least-loaded engine that has staging space and a descriptor entry, ties going to the lower number.
-Frame without a context region on port 0 and owner frame on port 1             Port 0 chooses first. If it chooses the engine that owns port 1's context, port 1's frame waits for the last beat of that frame, reserving the engine.
+Frame without a context region on port 0 and owner frame on port 1             Port 0 chooses first, among the engines other than the one that owns port 1's context. Only if no other engine is open to it does it take that engine, and port 1's frame then waits for the last beat of port 0's frame, reserving the engine.
 Owner frame on port 0 and frame without a context region on port 1             Port 1 chooses among the engines that port 0's frame does not start on.
 Both ports want one engine                                                     The engine takes one frame at a time, from first to last beat. A priority bit for the engine decides a conflict in favour of the port that did not start the last frame there, so frames of the two ports alternate. If no frame has started on the engine since ``rst_n``, port 0 goes first. Once a port's head frame waits for the engine, the other port starts no new frame on it until that frame has started, so a head frame waits at most one frame of the other port.
 Frames of one context on both ports                                            The context sees them in the order in which they reach its engine, which depends on timing. To get a defined result, give each port its own contexts.
@@ -347,8 +347,11 @@ Reset               Minimum length            What it alone does
 ``s_axil_aresetn``  4 ``s_axil_aclk`` cycles  Clears the AXI4-Lite slave and its registers. ``CTRL`` returns to 3 at the first ``s_axil_aclk`` edge that samples it low, and frames accepted after that edge, or after a joint reset, use 3 until ``CTRL`` is written. A row write that the engine has not yet accepted is dropped. Requests in progress get no response. A request whose performing edge samples ``s_axil_aresetn`` low gets no response and has no effect. The counters keep their counts. The datapath runs on.
 ==================  ========================  ==================
 
-A reset of one domain alone never stops ``s_axil_aclk`` or moves its phase. When both resets are
-low, ``s_axil_aclk`` stops. It is 0 from the third ``clk`` edge that samples both resets low, and
+A reset of one domain alone never stops ``s_axil_aclk`` or moves its phase. After power-on
+``s_axil_aclk`` runs from the first ``clk`` edge, at whichever phase the divider starts in, until
+a joint reset sets it. A four-state simulation has no value for that phase, so it sees
+``s_axil_aclk`` and the AXI4-Lite outputs as unknown until the first joint reset. When both
+resets are low, ``s_axil_aclk`` stops. It is 0 from the third ``clk`` edge that samples both resets low, and
 it rises again at the second ``clk`` edge that samples either of them high. For a joint reset hold
 ``rst_n`` low for at least 8 ``clk`` cycles, and keep ``s_axil_aresetn`` low for at least 4
 ``s_axil_aclk`` cycles after ``rst_n`` rises, because the AXI4-Lite domain needs clock edges to

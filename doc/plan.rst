@@ -76,11 +76,11 @@ reorder entries, and for nothing else beyond the store described next. An engine
 beats, because the top sends none without a credit.
 
 An engine takes whole frames, one at a time. In front of each engine the crossbar has a store of
-two beat entries that both ports share, with each port's beats kept in order. A beat that its
+four beat entries that both ports share, with each port's beats kept in order. A beat that its
 engine cannot take at once, because the engine is taking the other port's frame, waits there,
-and a port that finds both entries full waits until the engine turns to its frame. An idle engine takes the two ports' frames in turn. When
-port 0's frame without an owner and port 1's owner frame reach an idle engine in the same cycle,
-port 0's goes first. A beat for an idle engine with an empty store passes straight through, so
+and a port that finds all four entries full waits until the engine turns to its frame. An idle engine takes the two ports' frames in turn. Port 0's
+frame without an owner avoids the engine that port 1's owner frame wants in the same cycle. Only
+when no other engine is open to it do both reach that engine, and then port 0's goes first. A beat for an idle engine with an empty store passes straight through, so
 the store adds no cycle to the latency below. Dispatch decides each engine's beat and store
 writes at the grant, and the crossbar applies them two cycles later on the data.
 
@@ -125,8 +125,11 @@ Four engines read 4 x 32 = 128 bytes per cycle. A 400 Gb/s port at 1.0625 GHz ne
 the engines' rate. Each ingress port takes a beat every cycle, 64 bytes per cycle, and the
 staging ring absorbs the difference. The block sustains 400G on both ports at every frame size
 that one beat a cycle and one result word a cycle allow, as long as the traffic is spread over
-the engines. Spread means that each frame's context is drawn evenly and
-at random over the four engines, on each port independently.
+the engines. Spread means that each frame's context is drawn evenly and at random, on each port
+independently, from a pool that covers the four engines evenly and is large enough that a frame
+seldom follows another of its own context within the 10 cycles of a row's write-back. The
+testbench draws from 256 contexts a port. With a few contexts a port, frames wait for their
+rows and the rate falls, as it does for a single context.
 
 The requirements give 32 bytes per cycle (272 Gb/s) for a single context on one engine, and
 this RTL falls far short of it. Because there is no data bypass of the merged row, the next
@@ -145,18 +148,22 @@ It prints the rates as ``FIGURE single_context_64_bytes_per_cycle`` and
 
 Short frames cost more, because an engine reads whole 32-byte words. On a 400G link a frame of
 L bytes occupies L + 20 byte times with preamble and gap. Frames of 65 to 74 bytes take two
-beats, so a port carries them at one beat a cycle, below 400G line rate. The worst case for the
-engines is therefore a 65-byte frame at 0.5 frames per cycle on each port, each read in 3
-cycles, so both ports need 3 of the 4 engine cycles available per cycle. An engine then has
-about 1 cycle to spare per frame, and must start reading the next frame without a gap.
+beats, so a port carries them at one beat a cycle, below 400G line rate. A frame of L bytes is
+read in ceil(L / 32) cycles, and both ports together bring 2 x min(47.06 / (L + 20), 1 / beats)
+frames a cycle. From 64 bytes up the worst case for the engines is a 97-byte frame, 4 words at
+0.402 frames a cycle on each port, which takes 3.22 of the 4 engine cycles available per cycle.
+An engine then has less than a cycle to spare per frame, and must start reading the next frame
+without a gap.
 
-When the two ports send to one engine, the port that comes second waits for the other port's
-frame. With 80-byte frames a port needs 0.94 beats a cycle for line rate, so it can lose only
-6% of its cycles. The store in front of each engine lets a port send on while its frame waits
-for the engine, so it loses no cycle while the waiting beats fit in the two entries. The
-testbench run ``+test=small`` saturates both ports with digest frames on contexts spread over
-the engines and prints ``FIGURE spread_80_line_rate_ratio`` and
-``FIGURE spread_140_line_rate_ratio``. At commit 5ac2654 they are 1.019 and 1.036.
+When the two ports send to one engine, the engine takes one of the frames and the other port's
+beats wait in its store. A port loses a cycle only when its beat finds all four entries full.
+With contexts spread, an engine is offered half a beat per cycle on average, and the store fills
+only when several frames in a row meet at one engine. Frames of 65 to 74 bytes take two beats,
+so a port at one beat a cycle has no cycle to spare and loses every such wait. Each entry holds a
+whole 638-bit beat, so the store is sized for area at four entries. Frames of 65 to 74 bytes
+therefore reach about 0.99 of one beat a cycle. A port needs 0.991 beats a cycle for line rate
+at 75 bytes, 0.951 at 79 and 0.948 at 129 bytes, so it has 0.9%, 4.9% and 5.2% of its cycles
+to spare for the waits.
 
 Results retire at one word per cycle on each port. A frame that reserves w words keeps up with
 a 400G port down to 47.06 w - 20 bytes, so frames with one digest word reach line rate from 75
@@ -298,7 +305,9 @@ so frames after a joint reset use 3 although ``ctrl_q`` is reset only when ``clk
 Their paths to and from the AXI4-Lite ports take a full ``s_axil_aclk`` cycle, as multicycle
 paths whose reason the RTL asserts.
 
-The divider is cleared only while both resets are seen low in ``clk``, ``rst_n`` at its own register
+The divider is a toggle register, and the phase that the AXI4-Lite slave uses comes from that
+register through an inverter, so it agrees with ``clk_lite`` from the first ``clk`` edge after
+power-on. The divider is cleared only while both resets are seen low in ``clk``, ``rst_n`` at its own register
 in the top (``reset_stage_q``) and ``s_axil_aresetn`` behind the synchronizer ``u_lite_reset_sync``,
 so a reset of one domain never stops or re-phases ``clk_lite``. The AXI4-Lite reset is sampled on
 ``clk`` for this because ``clk_lite`` has no defined phase until the divider has been cleared once,
@@ -489,8 +498,8 @@ The divider's toggle register is the root of ``clk_lite``, not a sink of ``clk``
 the clock mux and the ``clk_lite`` tree take 250 to 330 ps at SS, so the toggle register is fed
 from the trunk through its own delay chain about 200 ps ahead of ``clk``'s registers, and
 ``clk_lite``'s registers arrive up to about 120 ps after them, inside the 710 ps of ``clk_lite``.
-The toggle register is therefore left out of ``clk``'s insertion and skew, and its own paths (to
-the phase register and along its scan chain) are held by setup and hold checks. In mode shift
+The toggle register is therefore left out of ``clk``'s insertion and skew, and its own paths (through
+the phase inverter and along its scan chain) are held by setup and hold checks. In mode shift
 every register is a port register, so the toggle register must still be clocked within 250 ps
 (5% of the 5 ns period) of their mean arrival.
 

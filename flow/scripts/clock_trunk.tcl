@@ -151,8 +151,8 @@ set column [add_run clock_trunk_column_east $trunk_master $net \
 # them. CLOCK_ROOT_DELAY sets the chain (key divider). In mode shift every
 # register is a port register, and the toggle register must stay within 5% of
 # that period (250 ps) of their mean, so it cannot be clocked much earlier.
-# The phase register stays on the register tree. Its path from the toggle
-# register, and the scan path out of it, need hold buffering.
+# The path through the phase inverter into the AXI4-Lite slave, and the scan
+# path out of the toggle register, need hold buffering.
 #
 # The placer can pull the clock mux toward clk_lite's registers at the south
 # edge, which left a 275 um feed wire that the tree builder tried to buffer

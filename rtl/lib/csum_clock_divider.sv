@@ -9,7 +9,6 @@ module csum_clock_divider (
 );
 
   logic divide_q;
-  logic phase_q;
   logic select_divided;
 
   // Toggle at every core edge
@@ -21,17 +20,16 @@ module csum_clock_divider (
     end
   end
 
-  // Keep the phase on its own register so that the divided clock net carries
-  // no data loads. It is 1 in the core cycle that ends with a clk_lite rise.
-  always_ff @(posedge clk) begin
-    if (clear) begin
-      phase_q <= 1'b1;
-    end else begin
-      phase_q <= divide_q;
-    end
-  end
-
-  assign phase = phase_q;
+  // Take the phase from the toggle register itself
+  // A second register could start from power-on against the toggle and let
+  // the first core edge raise clk_lite with phase 0. The inverter is a kit
+  // cell, so the phase loads hang on its output and the toggle net that feeds
+  // the clock mux carries one small load. Phase is 1 in the core cycle that
+  // ends with a clk_lite rise.
+  INVx2_ASAP7_75t_L u_phase_inverter (
+    .A  (divide_q),
+    .Y  (phase)
+  );
 
   // Select the core clock in scan mode
   // The kit has no two-input mux cell, so an AO22 with a decoded select is used.

@@ -1,6 +1,8 @@
 // Beat crossbar and spine
 
-module csum_crossbar (
+module csum_crossbar #(
+  parameter int STORE = 4
+) (
   input  logic         clk,
   input  logic         core_rst_n,
   input  logic         scan_en,
@@ -12,8 +14,8 @@ module csum_crossbar (
   input  logic [511:0] head_data [2],
   input  logic [116:0] head_desc [2],
   input  logic [3:0]   grant_engine [2],
-  input  logic [3:0]   engine_select_q [4],
-  input  logic [3:0]   store_write_q [4],
+  input  logic [STORE+1:0]   engine_select_q [4],
+  input  logic [2*STORE-1:0] store_write_q [4],
 
   output logic [3:0]   in_valid,
   output logic [3:0]   in_first,
@@ -86,49 +88,57 @@ module csum_crossbar (
   // engine's valid has a register of its own, so that it can sit at the
   // engine pin, away from the select's loads.
   for (genvar e = 0; e < 4; e++) begin : g_engine
-    logic [3:0]      spine_select_q;
-    logic [3:0]      spine_write_q;
-    logic            valid_q;
-    logic [BEAT-1:0] entry_beat [2];
+    logic [STORE+1:0]   spine_select_q;
+    logic [2*STORE-1:0] spine_write_q;
+    logic               valid_q;
+    logic [BEAT-1:0]    entry_beat [STORE];
+    logic [BEAT-1:0]    selected;
 
     always_ff @(posedge clk) begin
       if (!core_rst_n) begin
-        spine_select_q <= 4'd0;
-        spine_write_q  <= 4'd0;
+        spine_select_q <= '0;
+        spine_write_q  <= '0;
         valid_q        <= 1'b0;
       end else begin
         spine_select_q <= engine_select_q[e];
         spine_write_q  <= store_write_q[e];
-        valid_q        <= engine_select_q[e] != 4'd0;
+        valid_q        <= engine_select_q[e] != '0;
       end
     end
 
     // Store the beats that wait
-    // Bits 1:0 of the write select take port 0's beat into an entry, bits 3:2
-    // port 1's.
-    for (genvar k = 0; k < 2; k++) begin : g_entry
+    // The low half of the write select takes port 0's beat into an entry, the
+    // high half port 1's.
+    for (genvar k = 0; k < STORE; k++) begin : g_entry
       logic            entry_clk;
       logic [BEAT-1:0] entry_q;
 
       csum_clock_gate u_entry_gate (
         .clk         (clk),
-        .enable      (spine_write_q[k] | spine_write_q[2 + k]),
+        .enable      (spine_write_q[k] | spine_write_q[STORE + k]),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
 
       always_ff @(posedge entry_clk) begin
-        entry_q <= spine_write_q[2 + k] ? spine_beat_q[1] : spine_beat_q[0];
+        entry_q <= spine_write_q[STORE + k] ? spine_beat_q[1] : spine_beat_q[0];
       end
 
       assign entry_beat[k] = entry_q;
     end
 
+    // Select the engine's beat
+    always_comb begin
+      selected = ({BEAT{spine_select_q[0]}} & spine_beat_q[0])
+               | ({BEAT{spine_select_q[1]}} & spine_beat_q[1]);
+      for (int k = 0; k < STORE; k++) begin
+        selected = selected | ({BEAT{spine_select_q[2 + k]}} & entry_beat[k]);
+      end
+    end
+
+    assign engine_beat[e] = selected;
+
     assign in_valid[e]    = valid_q;
-    assign engine_beat[e] = ({BEAT{spine_select_q[0]}} & spine_beat_q[0])
-                          | ({BEAT{spine_select_q[1]}} & spine_beat_q[1])
-                          | ({BEAT{spine_select_q[2]}} & entry_beat[0])
-                          | ({BEAT{spine_select_q[3]}} & entry_beat[1]);
     assign in_first[e]    = engine_beat[e][BEAT-1];
     assign in_last[e]     = engine_beat[e][BEAT-2];
     assign in_count[e]    = engine_beat[e][BEAT-3 -: 7];
@@ -137,11 +147,11 @@ module csum_crossbar (
 
     // Check that each engine's select follows its valid and stores no beat twice
     a_select_valid: assert property (@(posedge clk) disable iff (!core_rst_n)
-      in_valid[e] == (spine_select_q != 4'd0));
+      in_valid[e] == (spine_select_q != '0));
 
     a_store_source: assert property (@(posedge clk) disable iff (!core_rst_n)
-      (spine_select_q[0] == 1'b0 || (spine_write_q & 4'b0011) == 4'd0)
-      && (spine_select_q[1] == 1'b0 || (spine_write_q & 4'b1100) == 4'd0));
+      (spine_select_q[0] == 1'b0 || spine_write_q[STORE-1:0] == '0)
+      && (spine_select_q[1] == 1'b0 || spine_write_q[2*STORE-1:STORE] == '0));
   end
 
 endmodule

@@ -1,6 +1,8 @@
 // Engine dispatch
 
-module csum_dispatch (
+module csum_dispatch #(
+  parameter int STORE = 4
+) (
   input  logic       clk,
   input  logic       core_rst_n,
 
@@ -16,13 +18,13 @@ module csum_dispatch (
 
   output logic [1:0] grant,
   output logic [3:0] grant_engine [2],
-  output logic [3:0] engine_select_q [4],
-  output logic [3:0] store_write_q [4]
+  output logic [STORE+1:0]   engine_select_q [4],
+  output logic [2*STORE-1:0] store_write_q [4]
 );
 
   localparam int SLOTS    = 128;
   localparam int DESCS    = 16;
-  localparam int WAIT_MAX = 600;
+  localparam int WAIT_MAX = 1024;
 
   logic [7:0] slot_used_q [4];
   logic [4:0] desc_used_q [4];
@@ -34,12 +36,12 @@ module csum_dispatch (
   logic [5:0] order_next;
   logic [3:0] ahead [4];
 
-  logic [1:0] serve_q [4];
-  logic [3:0] turn_q;
-  logic [1:0] entry_valid_q [4];
-  logic [1:0] entry_port_q [4];
-  logic [1:0] entry_last_q [4];
-  logic [3:0] entry_older_q;
+  logic [1:0]       serve_q [4];
+  logic [3:0]       turn_q;
+  logic [STORE-1:0] entry_valid_q [4];
+  logic [STORE-1:0] entry_port_q [4];
+  logic [STORE-1:0] entry_last_q [4];
+  logic [STORE-1:0] entry_older_q [4][STORE];
 
   logic [3:0] slot_open;
   logic [3:0] desc_open;
@@ -51,6 +53,8 @@ module csum_dispatch (
   logic [3:0] want [2];
   logic [1:0] owner_ready;
   logic [3:0] pick0;
+  logic [3:0] owner_wanted;
+  logic [3:0] open_clear;
   logic [3:0] pick1_any;
   logic [3:0] pick1_without [4];
   logic [3:0] pick1;
@@ -58,8 +62,8 @@ module csum_dispatch (
   logic [3:0] granted_rx;
   logic [3:0] granted [2];
   logic [3:0] started [2];
-  logic [3:0] engine_select [4];
-  logic [3:0] store_write [4];
+  logic [STORE+1:0]   engine_select [4];
+  logic [2*STORE-1:0] store_write [4];
   logic [1:0] slot_add [4];
   logic [1:0] desc_add [4];
   logic [8:0] slot_base [4];
@@ -98,15 +102,15 @@ module csum_dispatch (
 
   // Find the engines each port may send to
   // Both ports can send to one engine in the same cycle, so each credit keeps
-  // room for two. A port sends to an engine whose two store entries are full
+  // room for two. A port sends to an engine whose store entries are all full
   // only while the engine takes that port's frame, since the beat then passes
   // or frees an entry of its own. One free entry is enough for both ports,
   // because the engine takes one of them at once.
   for (genvar e = 0; e < 4; e++) begin : g_open
     assign slot_open[e]  = (slot_used_q[e] < 8'(SLOTS - 1));
     assign desc_open[e]  = (desc_used_q[e] < 5'(DESCS - 1));
-    assign room[0][e]    = (entry_valid_q[e] != 2'b11) | serve_q[e][0];
-    assign room[1][e]    = (entry_valid_q[e] != 2'b11) | serve_q[e][1];
+    assign room[0][e]    = (entry_valid_q[e] != '1) | serve_q[e][0];
+    assign room[1][e]    = (entry_valid_q[e] != '1) | serve_q[e][1];
     assign held_by[0][e] = busy_q[0] & busy_engine_q[0][e];
     assign held_by[1][e] = busy_q[1] & busy_engine_q[1][e];
     assign open_to[0][e] = slot_open[e] & desc_open[e] & room[0][e] & ~held_by[1][e];
@@ -123,7 +127,13 @@ module csum_dispatch (
   end
 
   // Grant port 0
-  assign pick0 = least_loaded(open_to[0], ahead);
+  // Keep port 0's frame off the engine that port 1's owner frame wants
+  // Otherwise both reach one idle engine in the same cycle and the owner frame
+  // waits a frame, which breaks the latency bound on idle engines. Port 0
+  // goes there only when no other engine is open to it.
+  assign owner_wanted = (start[1] & head_owned[1]) ? want[1] : 4'd0;
+  assign open_clear   = open_to[0] & ~owner_wanted;
+  assign pick0        = (open_clear != 4'd0) ? least_loaded(open_clear, ahead) : least_loaded(open_to[0], ahead);
 
   always_comb begin
     if (continuing[0]) begin
@@ -194,36 +204,45 @@ module csum_dispatch (
   // replayed two cycles later on the data. The decision is registered here,
   // beside the grant logic, and its wires to the engines take the next cycle.
   // An engine takes whole frames in turn from the two ports. A beat that its
-  // engine does not take at once waits in one of two store entries that the
+  // engine does not take at once waits in one of the store entries that the
   // ports share, in order for each port, and a beat on an idle engine with no
   // entry of its port passes straight through.
   for (genvar e = 0; e < 4; e++) begin : g_feed
-    logic [1:0] arrive;
-    logic [1:0] mine [2];
-    logic [1:0] waiting;
-    logic [1:0] head_entry [2];
-    logic [1:0] offer;
-    logic       plain_first;
-    logic [1:0] take;
-    logic [1:0] from_store;
-    logic [1:0] to_store;
-    logic [1:0] popped;
-    logic [1:0] kept;
-    logic [1:0] free;
-    logic [1:0] write_tx;
-    logic [1:0] write_rx;
-    logic       take_last;
-    logic [1:0] serve_next;
+    logic [1:0]       arrive;
+    logic [STORE-1:0] mine [2];
+    logic [1:0]       waiting;
+    logic [STORE-1:0] head_entry [2];
+    logic [1:0]       offer;
+    logic             plain_first;
+    logic [1:0]       take;
+    logic [1:0]       from_store;
+    logic [1:0]       to_store;
+    logic [STORE-1:0] popped;
+    logic [STORE-1:0] kept;
+    logic [STORE-1:0] free;
+    logic [STORE-1:0] write_tx;
+    logic [STORE-1:0] write_rx;
+    logic [STORE-1:0] written;
+    logic             take_last;
+    logic [1:0]       serve_next;
 
     assign arrive[0] = granted[0][e];
     assign arrive[1] = granted[1][e];
 
     // Find each port's oldest entry
     for (genvar p = 0; p < 2; p++) begin : g_port
-      assign mine[p][0]    = entry_valid_q[e][0] & (entry_port_q[e][0] == 1'(p));
-      assign mine[p][1]    = entry_valid_q[e][1] & (entry_port_q[e][1] == 1'(p));
-      assign waiting[p]    = mine[p] != 2'b00;
-      assign head_entry[p] = (mine[p] == 2'b11) ? (entry_older_q[e] ? 2'b10 : 2'b01) : mine[p];
+      assign mine[p]    = entry_valid_q[e] & (p == 0 ? ~entry_port_q[e] : entry_port_q[e]);
+      assign waiting[p] = mine[p] != '0;
+
+      for (genvar k = 0; k < STORE; k++) begin : g_head
+        logic [STORE-1:0] older;
+
+        for (genvar j = 0; j < STORE; j++) begin : g_age
+          assign older[j] = (j != k) && entry_older_q[e][j][k];
+        end
+
+        assign head_entry[p][k] = mine[p][k] & ((mine[p] & older) == '0);
+      end
     end
 
     assign offer = waiting | arrive;
@@ -248,15 +267,16 @@ module csum_dispatch (
 
     assign from_store = take & waiting;
     assign to_store   = arrive & ~(take & ~waiting);
-    assign popped     = ({2{from_store[0]}} & head_entry[0]) | ({2{from_store[1]}} & head_entry[1]);
-    assign take_last  = take[0] ? (waiting[0] ? ((head_entry[0] & entry_last_q[e]) != 2'b00) : head_last[0])
-                                : (waiting[1] ? ((head_entry[1] & entry_last_q[e]) != 2'b00) : head_last[1]);
+    assign popped     = ({STORE{from_store[0]}} & head_entry[0]) | ({STORE{from_store[1]}} & head_entry[1]);
+    assign take_last  = take[0] ? (waiting[0] ? ((head_entry[0] & entry_last_q[e]) != '0) : head_last[0])
+                                : (waiting[1] ? ((head_entry[1] & entry_last_q[e]) != '0) : head_last[1]);
 
-    // Give port 0 the first free entry and port 1 the next
+    // Give port 0 the lowest free entry and port 1 the next
     assign kept     = entry_valid_q[e] & ~popped;
     assign free     = ~kept;
-    assign write_tx = to_store[0] ? (free[0] ? 2'b01 : 2'b10) : 2'b00;
-    assign write_rx = to_store[1] ? ((free[0] && !write_tx[0]) ? 2'b01 : 2'b10) : 2'b00;
+    assign write_tx = to_store[0] ? (free & (~free + 1'b1)) : '0;
+    assign write_rx = to_store[1] ? ((free & ~write_tx) & (~(free & ~write_tx) + 1'b1)) : '0;
+    assign written  = write_tx | write_rx;
 
     // Hold the port until the frame's last beat
     always_comb begin
@@ -270,23 +290,34 @@ module csum_dispatch (
       if (!core_rst_n) begin
         serve_q[e]       <= 2'b00;
         turn_q[e]        <= 1'b0;
-        entry_valid_q[e] <= 2'b00;
-        entry_older_q[e] <= 1'b0;
+        entry_valid_q[e] <= '0;
       end else begin
         serve_q[e]       <= serve_next;
-        entry_valid_q[e] <= kept | write_tx | write_rx;
+        entry_valid_q[e] <= kept | written;
         if (serve_q[e] == 2'b00 && take != 2'b00) begin
           turn_q[e] <= take[0];
         end
-        if (kept == 2'b01 || kept == 2'b10) begin
-          entry_older_q[e] <= kept[1];
+      end
+    end
+
+    // Age the entries
+    // A new entry is younger than every kept one. Of two written in one cycle
+    // the port 0 entry counts as older, which only matters between ports.
+    always_ff @(posedge clk) begin
+      for (int i = 0; i < STORE; i++) begin
+        for (int j = 0; j < STORE; j++) begin
+          if (written[i]) begin
+            entry_older_q[e][i][j] <= write_tx[i] & write_rx[j];
+          end else if (written[j]) begin
+            entry_older_q[e][i][j] <= 1'b1;
+          end
         end
       end
     end
 
     // Record each new entry's port and last flag
     always_ff @(posedge clk) begin
-      for (int k = 0; k < 2; k++) begin
+      for (int k = 0; k < STORE; k++) begin
         if (write_tx[k]) begin
           entry_port_q[e][k] <= 1'b0;
           entry_last_q[e][k] <= head_last[0];
@@ -298,15 +329,15 @@ module csum_dispatch (
     end
 
     // Select the engine's beat and the store writes
-    // One-hot over port 0's and port 1's spine beat and the two entries. Each
+    // One-hot over port 0's and port 1's spine beat and the entries. Each
     // entry is written from port 0's or port 1's spine beat.
     assign engine_select[e] = {popped, take[1] & ~waiting[1], take[0] & ~waiting[0]};
     assign store_write[e]   = {write_rx, write_tx};
 
     always_ff @(posedge clk) begin
       if (!core_rst_n) begin
-        engine_select_q[e] <= 4'd0;
-        store_write_q[e]   <= 4'd0;
+        engine_select_q[e] <= '0;
+        store_write_q[e]   <= '0;
       end else begin
         engine_select_q[e] <= engine_select[e];
         store_write_q[e]   <= store_write[e];
@@ -391,33 +422,46 @@ module csum_dispatch (
       !desc_return_q[e] || descs != 5'd0);
 
     a_store_room: assert property (@(posedge clk) disable iff (!core_rst_n)
-      (g_feed[e].write_tx & g_feed[e].write_rx) == 2'b00
-      && (g_feed[e].write_tx & g_feed[e].kept) == 2'b00 && (g_feed[e].write_rx & g_feed[e].kept) == 2'b00);
+      (g_feed[e].write_tx & g_feed[e].write_rx) == '0
+      && (g_feed[e].write_tx & g_feed[e].kept) == '0 && (g_feed[e].write_rx & g_feed[e].kept) == '0
+      && (g_feed[e].to_store[0] == (g_feed[e].write_tx != '0))
+      && (g_feed[e].to_store[1] == (g_feed[e].write_rx != '0)));
 
     a_one_beat: assert property (@(posedge clk) disable iff (!core_rst_n)
-      (engine_select[e] & (engine_select[e] - 4'd1)) == 4'd0);
+      (engine_select[e] & (engine_select[e] - 1'b1)) == '0);
+
+    a_one_head: assert property (@(posedge clk) disable iff (!core_rst_n)
+      (g_feed[e].head_entry[0] & (g_feed[e].head_entry[0] - 1'b1)) == '0
+      && (g_feed[e].head_entry[0] != '0) == g_feed[e].waiting[0]
+      && (g_feed[e].head_entry[1] & (g_feed[e].head_entry[1] - 1'b1)) == '0
+      && (g_feed[e].head_entry[1] != '0) == g_feed[e].waiting[1]);
   end
 
   for (genvar p = 0; p < 2; p++) begin : g_check_port
-    logic [9:0] owner_wait_q;
-    logic       other_holds;
-    logic [3:0] engines;
+    logic [10:0] owner_wait_q;
+    logic        other_holds;
+    logic [3:0]  engines;
 
     assign engines     = granted[p];
-    assign other_holds = start[p] & head_owned[p] & ~grant[p]
+    assign other_holds = start[p] & head_owned[p] & ~grant[p] & head_valid[1 - p]
                        & ((~room[p] & want[p]) != 4'd0);
 
     // Count cycles that the other port keeps a waiting owner frame out of a full store
+    // Only cycles in which the other port presents a beat count, since its source
+    // may pause inside a frame. The other frame is at most 256 beats, which pass
+    // at the engine's read rate of 2 cycles a slot once the ring is full, behind
+    // at most 128 slots and 16 frames already queued, each frame waiting up to
+    // 10 cycles for its context: 2 x (256 + 128) + 16 x 10 = 928 cycles.
     always_ff @(posedge clk) begin
       if (!core_rst_n || grant[p]) begin
-        owner_wait_q <= 10'd0;
-      end else if (other_holds && owner_wait_q != 10'h3FF) begin
-        owner_wait_q <= owner_wait_q + 10'd1;
+        owner_wait_q <= 11'd0;
+      end else if (other_holds && owner_wait_q != 11'h7FF) begin
+        owner_wait_q <= owner_wait_q + 11'd1;
       end
     end
 
     a_owner_wait: assert property (@(posedge clk) disable iff (!core_rst_n)
-      owner_wait_q <= 10'(WAIT_MAX));
+      owner_wait_q <= 11'(WAIT_MAX));
 
     a_continuing: assert property (@(posedge clk) disable iff (!core_rst_n)
       !(head_valid[p] && !head_first[p]) || busy_q[p]);

@@ -53,6 +53,7 @@ module marina_csum (
 );
 
   localparam int ENGINES = 4;
+  localparam int STORE   = 4;
 
   // Reset copies
   localparam int RESET_ENGINE   = 0;
@@ -82,8 +83,8 @@ module marina_csum (
   logic [116:0] head_desc [2];
   logic [1:0]   grant;
   logic [3:0]   grant_engine [2];
-  logic [3:0]   engine_select [4];
-  logic [3:0]   store_write [4];
+  logic [STORE+1:0]   engine_select [4];
+  logic [2*STORE-1:0] store_write [4];
   logic         tx_retire;
   logic         rx_retire;
 
@@ -203,7 +204,9 @@ module marina_csum (
   );
 
   // Dispatch and crossbar
-  csum_dispatch u_dispatch (
+  csum_dispatch #(
+    .STORE (STORE)
+  ) u_dispatch (
     .clk             (clk),
     .core_rst_n      (reset_copy_q[RESET_DATAPATH]),
     .head_valid      (head_valid),
@@ -220,7 +223,9 @@ module marina_csum (
     .store_write_q   (store_write)
   );
 
-  csum_crossbar u_crossbar (
+  csum_crossbar #(
+    .STORE (STORE)
+  ) u_crossbar (
     .clk             (clk),
     .core_rst_n      (reset_copy_q[RESET_DATAPATH]),
     .scan_en         (scan_en),
