@@ -23,7 +23,8 @@ FLOW_BUILD ?= $(PROJECT_ROOT)/build/flow
 # its own config, so it is given on the command line.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-ENGINE_RTL = $(sort $(wildcard $(PROJECT_ROOT)/rtl/lib/*.sv $(PROJECT_ROOT)/rtl/engine/*.sv))
+ENGINE_RTL = $(sort $(addprefix $(PROJECT_ROOT)/rtl/lib/,csum_clock_gate.sv csum_sram_64x256.sv csum_sram_256x64.sv) \
+	$(wildcard $(PROJECT_ROOT)/rtl/engine/*.sv))
 TOP_RTL = $(filter-out %/csum_sram_64x256.sv %/csum_sram_256x64.sv,\
 	$(sort $(wildcard $(PROJECT_ROOT)/rtl/lib/*.sv $(PROJECT_ROOT)/rtl/top/*.sv)))
 FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/scripts

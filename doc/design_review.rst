@@ -3,8 +3,9 @@ Marina-CSUM design review
 
 The plan was reviewed against its requirements before design work began. Each fault below was
 shown with a concrete failing case, and the plan was fixed. The specification and reference model
-were then reviewed in the same way, which gave the cases R2-1 to R2-6. The last column names the
-test, run or check that covers each case.
+were then reviewed in the same way, which gave the cases R2-1 to R2-6, and the four-entry engine
+store and the divider's phase gave R3-1 to R3-7. The last column names the test, run or check
+that covers each case.
 
 The model tests run and pass. All twelve testbench runs pass on the complete RTL at both levels,
 and on the final netlists of both levels in the gate-level simulation of each full sign-off run.
@@ -211,3 +212,56 @@ target is still missed, the row says so, and the miss stands in the project's li
        closing one.
      - Model test ``test_frame_finishing_two_digests``, ``two_digests.hex`` in ``+test=digest``, RTL
        assertion of one write per index
+   * - R3-1
+     - Spread traffic was defined by how contexts fall on the engines, not by how many there are.
+       With 2 contexts a port on each engine, frames wait for their rows' write-back and 75-byte
+       frames reach about 0.6 of line rate, so a run could pass or fail on a number that the plan
+       did not give.
+     - serious
+     - Spread traffic draws from a pool large enough that a frame seldom follows its own context
+       within a row's write-back; the testbench uses 256 contexts a port.
+     - ``+test=small``
+   * - R3-2
+     - The plan named the 65-byte frame as the engines' worst case at 3 of 4 read cycles. A 97-byte
+       frame needs 3.22.
+     - minor
+     - The throughput section derives the worst case over frame sizes.
+     - ``+test=small`` at 97 bytes
+   * - R3-3
+     - A port needs 0.991 beats a cycle for line rate at 75 bytes, so it has 0.9% of its cycles
+       to spare, not 1%.
+     - minor
+     - Corrected, with the spare at 79 and 129 bytes.
+     - ``+test=small`` at 75 bytes
+   * - R3-4
+     - All engines idle. In one cycle port 0 sends a 64-byte frame without a context region and
+       port 1 a 64-byte owner frame of context 4. Port 0 took engine 0 on the tie, so port 1's
+       result came 26 cycles after its last beat, against 24.
+     - serious
+     - Port 0's frame without an owner avoids the engine that port 1's owner frame wants while
+       another engine is open to it.
+     - ``+test=latency``
+   * - R3-5
+     - The assertion that bounds a waiting owner frame at 600 cycles could fire on legal traffic:
+       the other port pausing inside a frame for 700 cycles, or a 16,383-byte frame behind a
+       full ring (about 640 cycles).
+     - minor
+     - The wait counts only cycles in which the other port presents a beat, against a bound of
+       1,024 cycles derived from the ring, the descriptor queue and the longest frame.
+     - RTL assertion ``a_owner_wait`` in every run
+   * - R3-6
+     - Dispatch said that an engine without a free slot or descriptor entry is skipped, while
+       grants need two of each. One reading sends a frame to an engine with one free entry.
+     - minor
+     - Both documents say two free slots and two free entries, and the interface names the
+       engine taking the other port's frame as skipped too.
+     - ``+test=workload``, ``+test=backpressure``
+   * - R3-7
+     - Power-on with one reset alone. The divider is cleared only by a joint reset, so in a
+       four-state simulation ``s_axil_aclk`` and the AXI4-Lite outputs stay unknown.
+     - serious
+     - The interface states that ``s_axil_aclk`` runs from the first ``clk`` edge at the phase
+       that the divider starts in, and that a four-state simulation sees it only after a joint
+       reset. The phase comes from the toggle register, so in two-state simulation and silicon
+       the outputs are 0 from the first ``s_axil_aclk`` edge that samples the reset low.
+     - Power-on forms in every testbench run, and in the four-state check with a joint reset

@@ -5,7 +5,10 @@ export DESIGN_NICKNAME = csum_engine
 export PLATFORM        = asap7
 
 # Sources
-export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/lib/*.sv)) \
+# Only the wrappers that the engine instantiates, so that a change to a top
+# wrapper does not rebuild the engine.
+WRAPPERS = csum_clock_gate csum_sram_64x256 csum_sram_256x64
+export VERILOG_FILES ?= $(foreach wrapper,$(WRAPPERS),$(PROJECT_ROOT)/rtl/lib/$(wrapper).sv) \
                         $(sort $(wildcard $(PROJECT_ROOT)/rtl/engine/*.sv))
 export SDC_FILE       = $(PROJECT_ROOT)/flow/constraints/csum_engine_func.sdc
 export SYNTH_HDL_FRONTEND = slang
