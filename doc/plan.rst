@@ -718,15 +718,15 @@ Run                        Contents
 =========================  ==================================================================
 ``+test=workload``         Both ports saturated with random frames on spread contexts. Prints ``FIGURE port_bytes_per_cycle``, the smaller port's rate, at least 47.1, and then one context alone at 64 and 1,500 bytes (``FIGURE single_context_64_bytes_per_cycle`` and ``single_context_1500_bytes_per_cycle``).
 ``+test=virus``            The power virus described above, with its three access-rate figures
-``+test=latency``          Idle-engine 64-byte frames on both ports without digests, with an opening word, with a closing word and with both words. Prints ``FIGURE result_latency_cycles``, counted to the last result word (at most 24, measured 24). A 1,500-byte frame prints ``FIGURE long_frame_latency_cycles`` (at most 46, measured 42).
-``+test=small``            64-byte frames every cycle on both ports, then 64-byte frames of one context on each port until ``tready`` falls, with the cycles taken per frame, 64-byte frames over four contexts of one engine at no more than 6 cycles a frame, and both ports saturated at 64, 65, 74, 75, 79, 80, 129, 133 and 140 bytes on contexts drawn from 256 per port, each size held to the rate that line rate, one beat a cycle and one result word a cycle allow (``FIGURE spread_min_bound_ratio``, at least 1)
+``+test=latency``          Idle-engine 64-byte frames on both ports without digests, with an opening word, with a closing word and with both words. Prints ``FIGURE result_latency_cycles``, counted to the last result word (at most 24, measured 24). A frame without a context region on port 0 and an opening frame on context 4 (engine 0) on port 1, started in one cycle, each retire within 24 cycles and no later than alone (measured 20 and 22). A 1,500-byte frame prints ``FIGURE long_frame_latency_cycles`` (at most 46, measured 42).
+``+test=small``            64-byte frames every cycle on both ports, then 64-byte frames of one context on each port until ``tready`` falls, with the cycles taken per frame, 64-byte frames over four contexts of one engine at no more than 6 cycles a frame, and both ports saturated at 64, 65, 74, 75, 79, 80, 97, 129, 133 and 140 bytes on contexts drawn from 256 per port, each size held to the rate that line rate, one beat a cycle and one result word a cycle allow (``FIGURE spread_min_bound_ratio``, at least 1), with every size measured before the run fails on those that fall short
 ``+test=digest``           NVMe/TCP PDU streams, corrupted digests, fields split with 0 to 4 bytes in the first segment, openings right after a closing field, frames finishing two digests, contexts seeded mid-PDU and with ``digest_left`` (reserved values 5 to 7 included), checksum starts inside and after a digest field, fields across every word boundary of the first 512 bytes, regions that end past 32 KB, a closing region past the frame end with the opening in the same word, context rows one address bit apart, the 0xFFFF rule, mixed segment sizes and the three vector files
 ``+test=backpressure``     Result streams with random ``ready``, three results meeting at one reorder buffer in one cycle, frames with two digests from three engines, result streams stopped until the reorder buffers are full, and 64-byte frames with two digest words from all four engines, and head words of two engines meeting at each bank of both reorder buffers after the round-robin pointers have moved
 ``+test=lite``             Register reset values, strobes and responses, a read and a write in one cycle, the global enables, ``CTX_CMD`` writes that do nothing, disabled contexts, counters with odd and even numbers of failing frames, ``CNT_CLEAR`` during traffic, seed writes racing frames of their context, two seed writes to an engine whose context a long frame holds, a ``CTX_CMD`` write while one is pending and the selection registers rewritten behind it, a write and a read of one register taken at one edge, and a counter read swept across the cycles around a counted word
 ``+test=reset_core``       ``rst_n`` alone for 8 cycles in mid-frame with ``tvalid`` high, released on either edge of ``s_axil_aclk``, with AXI4-Lite accesses back to back through it or offered at the release, each access that needs the core held to SLVERR when ``rst_n`` was low at either of the two ``clk`` edges before the edge that performs it
 ``+test=reset_lite``       ``s_axil_aresetn`` alone for 4 cycles in mid-traffic, with a ``CTX_CMD`` write posted just before some of them and the datapath running on
 ``+test=reset_both``       Joint resets at and above their minimum lengths, a 21-cycle core reset with three core accesses performed inside it, a core reset released in each cycle of a counter read, ``CNT_CLEAR`` and ``CTX_CMD``, an AXI4-Lite reset in each cycle of a ``CTX_CMD`` write, and ``s_axil_aclk`` following ``clk`` while ``scan_mode`` is 1
-``+test=owner``            Both ports on one owner engine, owner and plain frames of both ports started in one cycle, single-context streams with the rings full, the reading rate of a 1,500-byte frame on an idle engine, and two 16,383-byte frames
+``+test=owner``            Both ports on one owner engine, with all but four of the second frame's beats after the first frame's last beat, owner and plain frames of both ports started in one cycle, port 0's plain frame streaming beside port 1's owner frame, single-context streams with the rings full, the reading rate of a 1,500-byte frame on an idle engine, and two 16,383-byte frames
 ``+test=random +seed=7``   Random mixes of descriptor fields, frame lengths, global enables, result ``ready`` and AXI4-Lite ``bready`` and ``rready``, with counter reads and ``CTRL`` writes while frames stream
 =========================  ==================================================================
 

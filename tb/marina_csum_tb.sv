@@ -469,6 +469,9 @@ module marina_csum_tb;
     send_q[f.port].push_back(f);
   endfunction
 
+  // Beat entries in the store in front of each engine, shared by both ports
+  localparam int STORE_ENTRIES = 4;
+
   // Traffic profiles
   localparam int MODE_MIXED = 1;
   localparam int MODE_VIRUS = 2;
@@ -1614,6 +1617,7 @@ module marina_csum_tb;
     static task automatic test_latency();
       int worst = 0;
       int worst_first = 0;
+      int alone [2][4];
       string names [4] = '{"no digest", "opening region", "closing word", "both words"};
       bring_up();
       port_ctx[0] = '{12};
@@ -1648,6 +1652,7 @@ module marina_csum_tb;
                    cycle, port, names[variant], f.words.size(), f.t_last, first_latency, latency);
           if (f.t_result_last < 0)
             fail("latency frame never retired");
+          alone[port][variant] = latency;
           if (latency > worst)
             worst = latency;
           if (first_latency > worst_first)
@@ -1656,6 +1661,49 @@ module marina_csum_tb;
       end
       $display("[%0d] latency: worst to the first result word %0d cycles, to the last %0d", cycle, worst_first, worst);
       $display("FIGURE result_latency_cycles %0d", worst);
+
+      // Port 0's frame without a context and port 1's owner frame for engine 0 in one cycle
+      // Port 0 must pass over engine 0, so each frame retires as it does alone. One held behind the
+      // other on engine 0 comes out at least a cycle later, which can still be inside 24.
+      begin
+        frame_c pair [2];
+        int latency [2];
+        int own [2] = '{alone[0][0], alone[1][1]};
+        string kind [2] = '{"plain", "context 4 opening"};
+
+        // Open a digest on context 4 of engine 0 from port 1
+        seed_context(4, 1, 1'b1, 0, 0, 32'hFFFFFFFF, 1'b1);
+        pair[0] = plain_frame(0, 64, 0, 100);
+        pair[1] = segment(1, 4, 8, 56, 1'b1, 100, 52);
+
+        // Present both frames to idle engines
+        wait_cycles(30);
+        send(pair[0]);
+        send(pair[1]);
+        drain("frames meeting at engine 0");
+        if (pair[0].t_present != pair[1].t_present)
+          fail($sformatf("bench: frames meeting at engine 0 presented at %0d and %0d", pair[0].t_present,
+                         pair[1].t_present));
+
+        // Hold each frame to 24 cycles and to its latency alone
+        for (int port = 0; port < 2; port++) begin
+          latency[port] = int'(pair[port].t_result_last - pair[port].t_last);
+          $display("[%0d] latency: port %0d, %s frame beside the other port's, presented at %0d, last beat %0d cycles later, last word %0d cycles after it (alone %0d)",
+                   cycle, port, kind[port], pair[port].t_present, pair[port].t_last - pair[port].t_present,
+                   latency[port], own[port]);
+          if (pair[port].t_last - pair[port].t_present != 1)
+            fail($sformatf("port %0d: one-beat frame presented beside the other port's taken %0d cycles after presentation",
+                           port, pair[port].t_last - pair[port].t_present));
+          if (pair[port].t_result_last < 0)
+            fail($sformatf("port %0d: frame presented beside the other port's never retired", port));
+          else if (latency[port] > 24)
+            fail($sformatf("port %0d: frame presented beside the other port's retired %0d cycles after its last beat, bound 24",
+                           port, latency[port]));
+          else if (latency[port] > own[port])
+            fail($sformatf("port %0d: frame presented beside the other port's retired %0d cycles after its last beat, %0d alone on an idle engine",
+                           port, latency[port], own[port]));
+        end
+      end
 
       // 1,500-byte frame on idle engines
       begin
@@ -1762,16 +1810,20 @@ module marina_csum_tb;
 
     // Both ports saturated at each short frame size, against the least rate that the limits allow
     static task automatic spread_sweep();
-      int sizes [9] = '{64, 65, 74, 75, 79, 80, 129, 133, 140};
+      int sizes [10] = '{64, 65, 74, 75, 79, 80, 97, 129, 133, 140};
       real least = 0.0;
       int least_len = 0;
+      string missed = "";
       pick_contexts(256);
       seed_port_sets();
       set_ctrl(2'b11);
       res_ready_pct = '{100, 100};
       foreach (sizes[index]) begin
         real ratio;
-        spread_rate(sizes[index], ratio);
+        bit below;
+        spread_rate(sizes[index], ratio, below);
+        if (below)
+          missed = {missed, (missed == "") ? "" : ", ", $sformatf("%0d B (%.3f)", sizes[index], ratio)};
         if (index == 0 || ratio < least) begin
           least = ratio;
           least_len = sizes[index];
@@ -1779,6 +1831,10 @@ module marina_csum_tb;
       end
       $display("[%0d] small: least ratio to the bound %.3f, at %0d-byte frames", cycle, least, least_len);
       $display("FIGURE spread_min_bound_ratio %.3f", least);
+
+      // Fail once for the whole sweep, so that every size is measured first
+      if (missed != "")
+        fail($sformatf("spread contexts short of the bound at %s", missed));
     endtask
 
     // Frames of one length back to back on both ports, each on a random context of its port
@@ -1786,7 +1842,7 @@ module marina_csum_tb;
     // one eighth of the run and of the last frame. A frame's bound is the
     // longest of its line time (L + 20 bytes at 47.06 bytes a cycle), its
     // beats and its two reserved result words.
-    static task automatic spread_rate(int len, output real ratio);
+    static task automatic spread_rate(int len, output real ratio, output bit below);
       int frames = (110000 / (len + 20) > 300) ? 110000 / (len + 20) : 300;
       int first = frames / 8;
       int counted = frames - 1 - first;
@@ -1823,18 +1879,22 @@ module marina_csum_tb;
         @(tick);
 
       // Compare each port with the bound
+      below = 0;
       for (int port = 0; port < 2; port++) begin
         longint cycles = sent[port][frames - 1].t_last - sent[port][first].t_last;
         real bound = real'(counted) * per_frame;
         real port_ratio = (sent[port][frames - 1].t_last < 0) ? 0.0 : bound / real'(cycles);
         $display("[%0d] small: port %0d, %0d-byte frames: %0d frames in %0d cycles after frame %0d, bound %.0f, ratio %.3f",
                  cycle, port, len, counted, cycles, first, bound, port_ratio);
-        if (sent[port][frames - 1].t_last < 0)
+        if (sent[port][frames - 1].t_last < 0) begin
           fail($sformatf("port %0d: %0d-byte frames with spread contexts, last beat not taken by cycle %0d", port, len,
                          deadline));
-        else if (real'(cycles) > bound)
-          fail($sformatf("port %0d: %0d frames of %0d bytes with spread contexts took %0d cycles, the bound is %.0f (%s)",
-                         port, counted, len, cycles, bound, limit));
+          below = 1;
+        end else if (real'(cycles) > bound) begin
+          $display("[%0d] small: port %0d short of the bound, %0d frames of %0d bytes took %0d cycles against %.0f (%s)",
+                   cycle, port, counted, len, cycles, bound, limit);
+          below = 1;
+        end
         if (port == 0 || port_ratio < ratio)
           ratio = port_ratio;
       end
@@ -3153,11 +3213,14 @@ module marina_csum_tb;
     endtask
 
     // Present two frames in one cycle on idle engines, one on each port, and return the port that finished first
-    // Frames that share an engine stream one after the other, at most one frame apart, and frames on two
-    // engines stream at once.
+    // Frames on two engines stream at once. Frames that share an engine stream one after the other: up to
+    // STORE_ENTRIES beats of the second frame wait in the engine's store, and the rest follow the first frame's
+    // last beat.
     static task automatic pair_start(frame_c tx, frame_c rx, bit shared, string what, output int first);
       int beats [2] = '{(tx.len + 63) / 64, (rx.len + 63) / 64};
       longint done [2];
+      int second;
+      int held;
       wait_cycles(20);
       send(tx);
       send(rx);
@@ -3165,6 +3228,13 @@ module marina_csum_tb;
       done[0] = tx.t_last - tx.t_present;
       done[1] = rx.t_last - rx.t_present;
       first = (done[0] <= done[1]) ? 0 : 1;
+      second = 1 - first;
+
+      // Find the earliest last beat of the second frame on a shared engine
+      held = beats[first] + beats[second] - STORE_ENTRIES;
+      if (held < beats[second])
+        held = beats[second];
+
       $display("[%0d] owner: %s presented at %0d and %0d, last beats %0d and %0d cycles later", cycle, what,
                tx.t_present, rx.t_present, done[0], done[1]);
       if (tx.t_present != rx.t_present)
@@ -3172,10 +3242,10 @@ module marina_csum_tb;
       else if (!shared && (done[0] > beats[0] + 2 || done[1] > beats[1] + 2))
         fail($sformatf("%s of %0d and %0d beats on two engines took %0d and %0d cycles", what, beats[0], beats[1],
                        done[0], done[1]));
-      else if (shared && (done[first] > beats[first] + 2 || done[1 - first] < beats[0] + beats[1] - 2 ||
-                          done[1 - first] > beats[0] + beats[1] + 8))
-        fail($sformatf("%s of %0d and %0d beats for one engine took %0d and %0d cycles", what, beats[0], beats[1],
-                       done[0], done[1]));
+      else if (shared && (done[first] > beats[first] + 2 || done[second] < held ||
+                          done[second] > beats[0] + beats[1] + 8))
+        fail($sformatf("%s of %0d and %0d beats for one engine took %0d and %0d cycles, the second at least %0d",
+                       what, beats[0], beats[1], done[0], done[1], held));
     endtask
 
     // Owner engine sharing (DR-3), full rings (DR-4), reading rate on an idle engine (DR-1)
@@ -3304,12 +3374,10 @@ module marina_csum_tb;
                    first);
         $display("[%0d] owner: port 1's frame without a context region took another engine than port 0's owner frame", cycle);
 
-        // Port 0's frame without a context takes engine 0, the lowest of equal loads, before port 1's owner frame
-        pair_start(plain_frame(0, 512, 0, 0), segment(1, 8, 54, 458, 1, 100, -1), 1, "port 0 least-loaded, port 1 owner",
+        // Port 0's frame without a context passes over engine 0, which port 1's owner frame wants
+        pair_start(plain_frame(0, 512, 0, 0), segment(1, 8, 54, 458, 1, 100, -1), 0, "port 0 least-loaded, port 1 owner",
                    first);
-        if (first != 0)
-          fail("port 1's owner frame for engine 0 went ahead of port 0's frame, which chose engine 0 in the same cycle");
-        $display("[%0d] owner: port 0's frame chose engine 0 in the cycle that port 1's owner frame wanted it, and port 1 waited", cycle);
+        $display("[%0d] owner: port 0's frame without a context region left engine 0 to port 1's owner frame, and both streamed at once", cycle);
       end
       check_counters("owner");
     endtask
