@@ -739,7 +739,9 @@ been read or skipped, credit counters within their range, a head frame's wait fo
 below 600 cycles, and no read and write of one SRAM address in one cycle. These assertions are
 compiled into the twelve runs, and none fires.
 
-The project's own scripts add a short four-state simulation in Icarus in which no control output
-is unknown after reset, and flat timing across the hierarchy, which reports the largest ``clk``
-and ``clk_lite`` insertion of every level against 595 and 710 ps, and a scan shift simulation
-through every chain of the final netlists of both levels.
+The project's own scripts add a short four-state simulation in Icarus, in which no control output
+is unknown after reset and the AXI4-Lite outputs are 0 in the power-on reset from its first known
+``s_axil_aclk`` rise, or from the third ``clk`` edge with both resets low if that comes first; flat
+timing across the hierarchy, which reports the largest ``clk`` and ``clk_lite`` insertion of every
+level against 595 and 710 ps; and a scan shift simulation through every chain of the final
+netlists of both levels.

@@ -50,6 +50,8 @@ module marina_csum_xprop_tb;
   int first_reset_bad [OUTPUTS];
   int ready_edges;
   int ready_bad [OUTPUTS];
+  logic ready_high [OUTPUTS];
+  int unknown_aclk_edges;
 
   // Run the 941 ps core clock
   always begin
@@ -159,19 +161,24 @@ module marina_csum_xprop_tb;
     return index == 5 || index == 6 || index == 9;
   endfunction
 
-  // Sample the AXI4-Lite outputs from the first clk edge that may raise s_axil_aclk in reset
-  // An unknown s_axil_aclk counts as a rise there, since the edge may be one.
-  // The watch starts at the third edge with both resets low at the latest.
+  // Sample the AXI4-Lite outputs from the first s_axil_aclk edge in reset
+  // An s_axil_aclk edge counts only where the clock goes from a known 0 to a
+  // known 1. Before the first joint reset the divider's phase is unknown here,
+  // so the watch then starts at the third clk edge with both resets low.
   task automatic sample_in_reset();
-    logic may_rise;
+    logic rise;
     reset_edge++;
-    may_rise = previous_aclk !== 1'b1 && s_axil_aclk !== 1'b0;
+    rise = previous_aclk === 1'b0 && s_axil_aclk === 1'b1;
     previous_aclk = s_axil_aclk;
     both_low = (rst_n === 1'b0 && s_axil_aresetn === 1'b0) ? both_low + 1 : 0;
-    if (watch_from < 0 && s_axil_aresetn === 1'b0 && (may_rise || both_low >= 3)) begin
+    if (watch_from < 0 && s_axil_aresetn === 1'b0 && (rise || both_low >= 3)) begin
       watch_from = reset_edge;
-      $display("xprop: AXI4-Lite outputs sampled from clk edge %0d, where %0s, X or 1 fails", reset_edge,
-               may_rise ? "s_axil_aclk may rise with s_axil_aresetn low" : "both resets have been low for 3 edges");
+      $display("xprop: AXI4-Lite outputs sampled from clk edge %0d, where %0s, X, Z or 1 fails", reset_edge,
+               rise ? "s_axil_aclk rises with s_axil_aresetn low" : "both resets have been low for 3 edges");
+      $display("xprop: s_axil_aclk unknown after %0d of the %0d clk edges before, none of them an s_axil_aclk edge",
+               unknown_aclk_edges, reset_edge - 1);
+    end else if (watch_from < 0 && $isunknown(s_axil_aclk)) begin
+      unknown_aclk_edges++;
     end
     if (watch_from < 0 || s_axil_aresetn !== 1'b0)
       return;
@@ -204,6 +211,7 @@ module marina_csum_xprop_tb;
     reset_edge = 0;
     both_low = 0;
     watch_from = -1;
+    unknown_aclk_edges = 0;
     reset_samples = 0;
     for (int index = 0; index < OUTPUTS; index++) begin
       reset_bad[index] = 0;
@@ -253,22 +261,27 @@ module marina_csum_xprop_tb;
     $display("xprop: s_axil_aresetn released at %0t ps, AXI4-Lite outputs sampled at %0d clk edges before",
              $time, reset_samples);
 
-    // Sample the readies before the first two s_axil_aclk edges after the release
+    // Sample the readies at the first two s_axil_aclk edges after the release
+    // Each edge sees the readies of the clk cycle before it, and counts only
+    // where s_axil_aclk is seen to go from 0 to 1.
     ready_edges = 0;
+    previous_lite = s_axil_aclk;
     for (int cycle = 0; cycle < 16 && ready_edges < 2; cycle++) begin
-      if (cycle > 0) begin
-        @(negedge clk);
+      for (int index = LITE_FIRST; index < LITE_FIRST + LITE_OUTPUTS; index++) begin
+        ready_high[index] = is_ready(index) && output_not_low(index);
       end
-      if (s_axil_aclk === 1'b0) begin
+      @(negedge clk);
+      if (previous_lite === 1'b0 && s_axil_aclk === 1'b1) begin
         ready_edges++;
         for (int index = LITE_FIRST; index < LITE_FIRST + LITE_OUTPUTS; index++) begin
-          if (is_ready(index) && output_not_low(index)) begin
+          if (ready_high[index]) begin
             ready_bad[index]++;
           end
         end
       end
+      previous_lite = s_axil_aclk;
     end
-    $display("xprop: readies sampled before %0d s_axil_aclk edges after the release", ready_edges);
+    $display("xprop: readies sampled at %0d s_axil_aclk edges after the release", ready_edges);
 
     // Sample every output between clock edges
     for (int index = 0; index < OUTPUTS; index++) begin
@@ -296,14 +309,14 @@ module marina_csum_xprop_tb;
     for (int index = LITE_FIRST; index < LITE_FIRST + LITE_OUTPUTS; index++) begin
       if (reset_bad[index]) begin
         failed++;
-        $display("xprop: %0s: FAIL in the power-on reset, X or 1 at %0d of %0d clk edges, first at edge %0d",
+        $display("xprop: %0s: FAIL in the power-on reset, X, Z or 1 at %0d of %0d clk edges, first at edge %0d",
                  output_name(index), reset_bad[index], reset_samples, first_reset_bad[index]);
       end else begin
         $display("xprop: %0s: PASS in the power-on reset", output_name(index));
       end
       if (ready_bad[index]) begin
         failed++;
-        $display("xprop: %0s: FAIL, X or 1 at %0d of the first two s_axil_aclk edges after s_axil_aresetn rose",
+        $display("xprop: %0s: FAIL, X, Z or 1 at %0d of the first two s_axil_aclk edges after s_axil_aresetn rose",
                  output_name(index), ready_bad[index]);
       end
     end

@@ -132,6 +132,11 @@ def main():
     netlist, netlist_key = elaborate(args, design, sources, models, args.work)
     simulation = compile_bench(args, netlist, netlist_key, models, args.work)
 
+    # Name what a four-state run cannot show
+    print("xprop: a four-state simulation cannot show a fault that depends on the divider's power-on value, "
+          "since that value is unknown here; the two-state bench runs test it, the RTL from a zero start "
+          "and the gate-level runs from random starts", flush=True)
+
     # Simulate each power-on form
     # The AXI4-Lite reset alone is left out: the divider is cleared only in a
     # joint reset, so s_axil_aclk would stay unknown throughout.
