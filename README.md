@@ -11,14 +11,15 @@ with 24 SRAM macros in all.
 
 ![marina_csum after routing, release run 22, cells coloured by unit](runs/marina_csum_routed.png)
 
-The RTL on main differs from release 1.0 at the top level. The AXI4-Lite slave now clears CTRL
-and its outputs in every reset, a joint one included, and each engine has a store of two beats
-in front of it that both ports share, so that both ports reach 400G line rate with short digest
-frames on contexts spread over the engines. The testbench checks both. The layout of this RTL,
-run 23, has not reached routing, so the layout figures below are release 1.0's, on the previous
-RTL, and the current top is not signed off. The engine's RTL did not change; it was rebuilt to
-run 16's figures again and its full sign-off on the current commit passed every check but the
-record of two new bench figures, which are now recorded.
+The RTL on main differs from release 1.0 at the top level. The AXI4-Lite slave clears CTRL and
+its outputs in every reset, a joint one included, and takes the divider's phase from its toggle
+register, so its outputs are 0 from the first `s_axil_aclk` edge of a reset after power-on. Each
+engine has a store of four beats in front of it that both ports share, so that a port can send
+on while its frame waits for an engine that the other port holds. The testbench checks all of
+these. With contexts spread, the ports reach the 400G bound at 64 bytes and at every measured size
+from 79 bytes on, and fall short at 65 to 75 bytes (see the open items). The layout of this RTL has
+not been run past global placement, so the layout figures below are release 1.0's, on the
+previous RTL, and the current top is not signed off. The engine's RTL did not change.
 
 Release 1.0 is run 22: `make signoff` from a clean checkout of commit c72d9b9 on an empty build.
 Both levels read **SIGNOFF PASS** from the project's sign-off command in that run, the engine
@@ -46,7 +47,7 @@ otherwise. runs/runs.rst has every run.
 | Flat timing through the hierarchy | 941 ps, both modes, SS and FF | setup +1.4 ps at SS; hold +15.3 ps at SS and +5.8 ps at FF, both modes | `check-flat-timing` |
 | Engine views at the top | within 10 ps of flat timing | inputs -12.4 to +2.0 ps in setup, one SS hold check at 10.2 ps; outputs up to 33.4 ps (SS) and 35.7 ps (FF) optimistic in setup | `handoff-check` (fails) |
 | Throughput, lesser port | at least 47.1 bytes/cycle | 59.25 bytes/cycle (main: 59.56) | bench `+test=workload` |
-| 400G line rate with spread contexts, both ports saturated | at least 1.00 of line rate at 80 and 140 bytes | main: 1.019 at 80 bytes, 1.036 at 140 bytes (release 1.0's RTL: 0.935 and 0.985) | bench `+test=small` |
+| 400G line rate with spread contexts, both ports saturated | at every frame size, the least rate that 400G line rate, one beat a cycle and one reserved result word a cycle allow | main: least 0.959 of that bound, at 74 bytes (65 B 0.971, 75 B 0.994; 64, 79, 80, 97, 129, 133 and 140 B meet it); commit 1f09f1f with two store entries: 0.946 at 65 bytes | bench `+test=small` (fails) |
 | Throughput, one context | 32 bytes/cycle (one engine) | 5.33 bytes/cycle at 64 bytes, 26.32 at 1,500 bytes | bench `+test=workload` |
 | Result latency, 64-byte frame | at most 24 cycles | 24 cycles (main: 24) | bench `+test=latency` |
 | Engine cells | about 21,000 planned, 63,000 at sign-off (1.5 x 42,000) | 47,403 logic cells, 51,230 placed | sign-off |
