@@ -160,10 +160,16 @@ beats wait in its store. A port loses a cycle only when its beat finds all four 
 With contexts spread, an engine is offered half a beat per cycle on average, and the store fills
 only when several frames in a row meet at one engine. Frames of 65 to 74 bytes take two beats,
 so a port at one beat a cycle has no cycle to spare and loses every such wait. Each entry holds a
-whole 638-bit beat, so the store is sized for area at four entries. Frames of 65 to 74 bytes
-therefore reach about 0.99 of one beat a cycle. A port needs 0.991 beats a cycle for line rate
-at 75 bytes, 0.951 at 79 and 0.948 at 129 bytes, so it has 0.9%, 4.9% and 5.2% of its cycles
-to spare for the waits.
+whole 638-bit beat, so the store is sized for area at four entries. A port needs 0.991 beats a
+cycle for line rate at 75 bytes, 0.951 at 79 and 0.948 at 129 bytes, so it has 0.9%, 4.9% and
+5.2% of its cycles to spare for the waits.
+
+A frame also holds one of its engine's 16 descriptor entries from its grant until its result
+leaves the engine. With frames falling at random on the engines, an engine that gets several in
+a row can have all 16 in flight, and the next frame for it waits. At 65 to 75 bytes these waits
+are lost too. The testbench run ``+test=small`` measures frames of 64, 65, 74, 75, 79, 80, 97,
+129, 133 and 140 bytes against the bound and fails at 65, 74 and 75 bytes, at 0.971, 0.959 and
+0.994 of it (commit e2ec6f7). Every other size meets it.
 
 Results retire at one word per cycle on each port. A frame that reserves w words keeps up with
 a 400G port down to 47.06 w - 20 bytes, so frames with one digest word reach line rate from 75

@@ -97,14 +97,16 @@ Closed:
   the steps run one after the other.
 
 Open (each with its figure in signoff/pending, or below):
-- The layout and sign-off of the current RTL. Run 23 rebuilt the top from synthesis on the
-  unchanged engine and stopped in placement (runs/run23_top.rst). The new store of two 638-bit
-  entries in front of each engine (5,104 flip-flops) makes the crossbar 46,851 cells after the
-  placer's resizing. It fills the spine strip and pushes the dispatch to the strip's east end,
-  and the placement's repair started from -1,779 ps. The fixes that the record gives
-  (placement regions for the dispatch and the AXI4-Lite slave, one port select per engine for
-  the store) are not made. Sign-off's size check passes on this RTL (50,469 synthesized cells
-  outside the engines against 54,000).
+- The layout and sign-off of the current RTL (run 25, runs/run25_top.rst). Run 24 placed the
+  previous RTL with unit regions at +0.3 ps after repair, but its global routing overflowed
+  (65,673) because the crossbar's port stages stood in the middle of the strip; they now have a
+  region of their own at the strip's west end (runs/run24_top.rst).
+- 400G with spread contexts at 65 to 75 bytes: the bench's sweep misses the bound at 65, 74 and
+  75 bytes (0.971, 0.959 and 0.994), so `+test=small` fails and sign-off's coverage, mutant and
+  gate-level checks cannot be judged on this RTL. A port has no cycle to spare there. It loses
+  cycles when its beat finds the engine's four store entries full and, mostly from 74 bytes,
+  when all 16 of the engine's descriptor entries are held by frames whose results have not left
+  it. A deeper descriptor queue is an engine change, which is not made.
 - `handoff-check`: the LEF and SDC checks pass, and the inputs are within its 10 ps but for one
   hold check at SS (`u_engine_3/in_data[293]`, 10.2 ps). The output arcs, as
   `write_timing_model` writes them, read 4.7 to 35.7 ps optimistic in setup and up to 21.7 ps
