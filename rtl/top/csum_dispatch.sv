@@ -53,8 +53,10 @@ module csum_dispatch #(
   logic [3:0] want [2];
   logic [1:0] owner_ready;
   logic [3:0] pick0;
+  logic [3:0] pick0_any;
+  logic [3:0] pick0_without [4];
   logic [3:0] owner_wanted;
-  logic [3:0] open_clear;
+  logic [3:0] granted_plain;
   logic [3:0] pick1_any;
   logic [3:0] pick1_without [4];
   logic [3:0] pick1;
@@ -127,30 +129,46 @@ module csum_dispatch #(
   end
 
   // Grant port 0
-  // Keep port 0's frame off the engine that port 1's owner frame wants
+  // Keep port 0's frame off the engine that port 1's owner frame wants.
   // Otherwise both reach one idle engine in the same cycle and the owner frame
   // waits a frame, which breaks the latency bound on idle engines. Port 0
-  // goes there only when no other engine is open to it.
+  // goes there only when no other engine is open to it. Its choice is
+  // prepared without each engine, so port 1's head only selects one.
+  assign pick0_any = least_loaded(open_to[0], ahead);
+
+  for (genvar k = 0; k < 4; k++) begin : g_pick0
+    assign pick0_without[k] = least_loaded(open_to[0] & ~(4'b0001 << k), ahead);
+  end
+
   assign owner_wanted = (start[1] & head_owned[1]) ? want[1] : 4'd0;
-  assign open_clear   = open_to[0] & ~owner_wanted;
-  assign pick0        = (open_clear != 4'd0) ? least_loaded(open_clear, ahead) : least_loaded(open_to[0], ahead);
+
+  always_comb begin
+    pick0 = (owner_wanted == 4'd0) ? pick0_any : 4'd0;
+    for (int k = 0; k < 4; k++) begin
+      pick0 = pick0 | ({4{owner_wanted[k]}} & ((pick0_without[k] != 4'd0) ? pick0_without[k] : pick0_any));
+    end
+  end
 
   always_comb begin
     if (continuing[0]) begin
-      granted_tx = busy_engine_q[0];
+      granted_plain = busy_engine_q[0];
     end else if (start[0] & head_owned[0]) begin
-      granted_tx = owner_ready[0] ? want[0] : 4'd0;
+      granted_plain = owner_ready[0] ? want[0] : 4'd0;
     end else if (start[0]) begin
-      granted_tx = pick0;
+      granted_plain = pick0_any;
     end else begin
-      granted_tx = 4'd0;
+      granted_plain = 4'd0;
     end
   end
+
+  assign granted_tx = (start[0] & ~head_owned[0] & ~continuing[0]) ? pick0 : granted_plain;
 
   // Grant port 1 after port 0
   // Port 1's least-loaded choice is prepared for every engine port 0 might
   // take, so only a one-hot select follows port 0's grant. An owner frame may
-  // go to the engine that port 0 takes, through the store.
+  // go to the engine that port 0 takes, through the store. Port 1 uses its
+  // choice only for a frame without an owner, and then port 0 has no owner
+  // frame to avoid, so port 0's grant is taken from granted_plain.
   assign pick1_any = least_loaded(open_to[1], ahead);
 
   for (genvar k = 0; k < 4; k++) begin : g_pick1
@@ -158,9 +176,9 @@ module csum_dispatch #(
   end
 
   always_comb begin
-    pick1 = (granted_tx == 4'd0) ? pick1_any : 4'd0;
+    pick1 = (granted_plain == 4'd0) ? pick1_any : 4'd0;
     for (int k = 0; k < 4; k++) begin
-      pick1 = pick1 | ({4{granted_tx[k]}} & pick1_without[k]);
+      pick1 = pick1 | ({4{granted_plain[k]}} & pick1_without[k]);
     end
   end
 
@@ -436,6 +454,10 @@ module csum_dispatch #(
       && (g_feed[e].head_entry[1] & (g_feed[e].head_entry[1] - 1'b1)) == '0
       && (g_feed[e].head_entry[1] != '0) == g_feed[e].waiting[1]);
   end
+
+  // Check that port 1's choice saw port 0's real grant
+  a_plain_grant: assert property (@(posedge clk) disable iff (!core_rst_n)
+    !(start[1] && !head_owned[1] && !continuing[1]) || granted_plain == granted_tx);
 
   for (genvar p = 0; p < 2; p++) begin : g_check_port
     logic [10:0] owner_wait_q;
