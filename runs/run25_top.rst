@@ -79,3 +79,24 @@ several in a row keeps all of them in flight while it reads. Frames of 65 to 74 
 port no cycle to spare, and 75 bytes 0.9%, so each such wait is lost. A deeper descriptor queue
 is an engine change (``DESC_DEPTH`` in ``csum_engine``), which means a new engine layout and
 sign-off; it is not made.
+
+Coverage and mutants
+--------------------
+
+Because ``+test=small`` fails, sign-off cannot judge coverage or mutants on this RTL. A copy of
+the bench at commit c0bc575, with the sweep's failure turned into a printed line and nothing
+else changed, ran both checks: 100% of lines, 99.8% of branches (the one branch not reached was
+port 0's fallback onto port 1's owner engine when no other engine is open), and 28 of 30 and
+20 of 20 mutants caught. The survivors were the known clock inversion at a reorder hold gate and
+a stuck term of port 0's least-loaded choice in that same fallback.
+
+Grant depth
+-----------
+
+Keeping port 0's frame off port 1's owner engine first put port 1's head in series with port
+0's choice, and port 1's choice after port 0's grant. Timed without wires on the synthesized
+top (``report_checks`` on ``1_synth.odb``), the path from one ingress's head through both grants
+to the other ingress's credit registers fell from +140.3 ps (run 24's RTL) to +16.3 ps.
+Commit 57bc575 prepares port 0's choice without each engine, so that port 1's head only selects
+one, and gives port 1 the grant that port 0 would make without the exclusion, which is the
+same whenever port 1 uses it (assertion ``a_plain_grant``). The same path then has +116.2 ps.

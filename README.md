@@ -36,7 +36,7 @@ reports (commits 7308618, ceb062a and 8d5b13c) and assertions for two mutant sur
 
 Every figure comes from run 22 at commit c72d9b9 (runs/run22_release.rst), whose flow inputs are
 those of commit 6ef44a0, except the bench rows marked main, which come from the function check
-of the current RTL (commit 5ac2654). The engine reproduced run 16 exactly. Timing is at the slow corner (SS,
+of the current RTL (commit 57bc575). The engine reproduced run 16 exactly. Timing is at the slow corner (SS,
 0.63 V, 100 C) with 5% OCV and 28 ps of setup uncertainty, from sign-off unless the row says
 otherwise. runs/runs.rst has every run.
 
@@ -46,7 +46,7 @@ otherwise. runs/runs.rst has every run.
 | Core clock, top | 941 ps in both modes, every corner | setup +2.6 ps at SS, hold +3.5 ps at FF, in both modes at every corner; output hold and the AXI4-Lite ports pass | sign-off |
 | Flat timing through the hierarchy | 941 ps, both modes, SS and FF | setup +1.4 ps at SS; hold +15.3 ps at SS and +5.8 ps at FF, both modes | `check-flat-timing` |
 | Engine views at the top | within 10 ps of flat timing | inputs -12.4 to +2.0 ps in setup, one SS hold check at 10.2 ps; outputs up to 33.4 ps (SS) and 35.7 ps (FF) optimistic in setup | `handoff-check` (fails) |
-| Throughput, lesser port | at least 47.1 bytes/cycle | 59.25 bytes/cycle (main: 59.56) | bench `+test=workload` |
+| Throughput, lesser port | at least 47.1 bytes/cycle | 59.25 bytes/cycle (main: 59.54) | bench `+test=workload` |
 | 400G line rate with spread contexts, both ports saturated | at every frame size, the least rate that 400G line rate, one beat a cycle and one reserved result word a cycle allow | main: least 0.959 of that bound, at 74 bytes (65 B 0.971, 75 B 0.994; 64, 79, 80, 97, 129, 133 and 140 B meet it); commit 1f09f1f with two store entries: 0.946 at 65 bytes | bench `+test=small` (fails) |
 | Throughput, one context | 32 bytes/cycle (one engine) | 5.33 bytes/cycle at 64 bytes, 26.32 at 1,500 bytes | bench `+test=workload` |
 | Result latency, 64-byte frame | at most 24 cycles | 24 cycles (main: 24) | bench `+test=latency` |
@@ -64,8 +64,8 @@ otherwise. runs/runs.rst has every run.
 | Starting utilization, engine | 54%, cells and macros | 54.0% at the floorplan | run 16, the same floorplan |
 | Plain channels at the top | at most 12 um | 11.448 um between the engine columns | the floorplan of run 19t on |
 | Static IR drop | at most 3% at 1.25 x virus current (0.4% engine, 2.0% top at the virus current) | engine 0.28% (50.2 mW); top 1.64% on VDD and 1.93% on VSS (280.9 mW); flat 2.764% at 1.25 x on VSS at `u_engine_0` | sign-off, `check-ir-flat` |
-| Coverage | 90% of lines and branches at both levels | 100% and 100% at both levels | sign-off |
-| Mutants | 26 of 30 and 14 of 20 at each level | engine 28/30 and 20/20; top 29/30 and 19/20 with the engine's modules left to their own level (main, in CI at e4e9b65: engine 28/30 and 20/20, top 29/30 and 20/20) | sign-off |
+| Coverage | 90% of lines and branches at both levels | 100% and 100% at both levels (main, top: not judged, since `+test=small` fails; a copy of the bench at commit c0bc575 whose sweep reports its misses without failing reached 100% of lines and 99.8% of branches) | sign-off |
+| Mutants | 26 of 30 and 14 of 20 at each level | engine 28/30 and 20/20; top 29/30 and 19/20 with the engine's modules left to their own level (main, top: not judged, since `+test=small` fails; the same copy of the bench caught 28/30 and 20/20) | sign-off |
 | Power virus access rates | every staging, context and reorder macro every cycle | 0.500, 0.500 and 1.000 accesses per macro per cycle, the most that the function allows (runs/ir/ir_virus.rst) | bench `+test=virus` |
 | Release run time | one session of 8 hours, with room to land | 5 h 28 min from an empty build to the end of the own checks, on a build machine of 15 cores | run 22 |
 
