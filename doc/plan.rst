@@ -732,7 +732,7 @@ Run                        Contents
 ``+test=reset_core``       ``rst_n`` alone for 8 cycles in mid-frame with ``tvalid`` high, released on either edge of ``s_axil_aclk``, with AXI4-Lite accesses back to back through it or offered at the release, each access that needs the core held to SLVERR when ``rst_n`` was low at either of the two ``clk`` edges before the edge that performs it
 ``+test=reset_lite``       ``s_axil_aresetn`` alone for 4 cycles in mid-traffic, with a ``CTX_CMD`` write posted just before some of them and the datapath running on
 ``+test=reset_both``       Joint resets at and above their minimum lengths, a 21-cycle core reset with three core accesses performed inside it, a core reset released in each cycle of a counter read, ``CNT_CLEAR`` and ``CTX_CMD``, an AXI4-Lite reset in each cycle of a ``CTX_CMD`` write, and ``s_axil_aclk`` following ``clk`` while ``scan_mode`` is 1
-``+test=owner``            Both ports on one owner engine, with all but four of the second frame's beats after the first frame's last beat, owner and plain frames of both ports started in one cycle, port 0's plain frame streaming beside port 1's owner frame, single-context streams with the rings full, the reading rate of a 1,500-byte frame on an idle engine, and two 16,383-byte frames
+``+test=owner``            Both ports on one owner engine, with all but four of the second frame's beats after the first frame's last beat, owner and plain frames of both ports started in one cycle, port 0's plain frame streaming beside port 1's owner frame, taking the least loaded of engines 1 to 3 beside it, and taking engine 0 ahead of it when the descriptor entries of engines 1 to 3 are held, single-context streams with the rings full, the reading rate of a 1,500-byte frame on an idle engine, and two 16,383-byte frames
 ``+test=random +seed=7``   Random mixes of descriptor fields, frame lengths, global enables, result ``ready`` and AXI4-Lite ``bready`` and ``rready``, with counter reads and ``CTRL`` writes while frames stream
 =========================  ==================================================================
 

@@ -3248,6 +3248,137 @@ module marina_csum_tb;
                        what, beats[0], beats[1], done[0], done[1], held));
     endtask
 
+    // Wait until a port has taken every beat queued on it
+    static task automatic wait_sent(int port);
+      while (send_q[port].size() > 0 || cur[port] != null)
+        @(tick);
+    endtask
+
+    // Port 0's frame without a context region where only port 1's owner engine is open to it
+    // Port 0 sends each of engines 1 to 3 a long frame and then 14 one-beat frames of a context it owns, which
+    // hold 15 of its 16 descriptor entries. The long frame's result frees the first only some 30 cycles after
+    // the last of them, since the engine reads it at half the rate it came in. Port 1 carries nothing else, so
+    // its result word shows when engine 0 turned to its frame.
+    static task automatic plain_fallback();
+      int long_beats [4] = '{0, 200, 100, 40};
+      int plain_beats = 8;
+      int owned_beats = 8;
+      frame_c alone;
+      frame_c plain;
+      frame_c owned;
+      int own_latency;
+      int earliest;
+      longint closed_at;
+
+      // Seed a context on each engine
+      for (int engine = 1; engine < 4; engine++)
+        seed_context(16 + engine, 0, 1'b1, 0, 0, 32'hFFFFFFFF, 1'b0);
+      seed_context(20, 1, 1'b1, 0, 0, 32'hFFFFFFFF, 1'b1);
+
+      // Time port 1's owner frame alone on engine 0
+      alone = idle_close_frame(1, 20, 64 * owned_beats);
+      wait_cycles(20);
+      send(alone);
+      drain("owner frame alone on engine 0");
+      own_latency = int'(alone.t_result_last - alone.t_last);
+
+      // Fill the descriptor entries of engines 1 to 3
+      for (int engine = 1; engine < 4; engine++) begin
+        send(idle_close_frame(0, 16 + engine, 64 * long_beats[engine]));
+        for (int index = 0; index < 14; index++)
+          send(idle_close_frame(0, 16 + engine, 64));
+      end
+      wait_sent(0);
+      closed_at = cycle;
+
+      // Present both frames in one cycle
+      wait_cycles(4);
+      plain = plain_frame(0, 64 * plain_beats, 0, 0);
+      owned = idle_close_frame(1, 20, 64 * owned_beats);
+      send(plain);
+      send(owned);
+      drain("port 0's frame without a context region on engine 0");
+      $display("[%0d] owner: engines 1 to 3 closed by cycle %0d, frames presented at %0d and %0d, last beats %0d and %0d cycles later",
+               cycle, closed_at, plain.t_present, owned.t_present, plain.t_last - plain.t_present,
+               owned.t_last - owned.t_present);
+      if (plain.t_present != owned.t_present)
+        fail($sformatf("bench: frames for engine 0 presented at %0d and %0d", plain.t_present, owned.t_present));
+
+      // Check that port 0 went first on engine 0
+      // An owner frame that streams at once means that port 0's frame found another engine open, so this also
+      // checks that engines 1 to 3 were closed.
+      earliest = plain_beats + owned_beats - STORE_ENTRIES;
+      if (plain.t_last - plain.t_present > plain_beats + 2)
+        fail($sformatf("port 0's frame without a context region, with engines 1 to 3 closed, took %0d cycles for %0d beats; it waited instead of taking engine 0 first",
+                       plain.t_last - plain.t_present, plain_beats));
+      if (owned.t_last - owned.t_present < earliest)
+        fail($sformatf("port 1's owner frame for engine 0 took %0d cycles for %0d beats, at least %0d when port 0's frame goes first on engine 0",
+                       owned.t_last - owned.t_present, owned_beats, earliest));
+
+      // Check that engine 0 read port 0's frame first
+      $display("[%0d] owner: port 1's result %0d cycles after port 0's last beat, its frame alone %0d after its own",
+               cycle, owned.t_result_last - plain.t_last, own_latency);
+      if (owned.t_result_last < plain.t_last + own_latency)
+        fail($sformatf("port 1's owner frame retired %0d cycles after the last beat of port 0's frame on engine 0, %0d alone after its own",
+                       owned.t_result_last - plain.t_last, own_latency));
+    endtask
+
+    // Port 0's frame without a context region among open engines of different loads
+    // Port 1 sends long frames to engines 1, 3 and 2 in turn. Each engine reads a beat in two cycles from its
+    // first, so when the last ends engine 1 holds about (200 - 80 - 24) / 2 = 48 staging slots, engine 3
+    // (80 - 24) / 2 = 28 and engine 2 24 / 2 = 12. Engine 0 is idle but wanted by port 1's owner frame, so
+    // port 0's frame goes to engine 2. A probe frame of engine 2 on port 1 right behind the owner frame then
+    // waits for port 0's last beat, and streams before it if port 0's frame went elsewhere.
+    static task automatic plain_least_loaded();
+      int engines [3] = '{1, 3, 2};
+      int lengths [3] = '{200, 80, 24};
+      int plain_beats = 48;
+      int owned_beats = 8;
+      int probe_beats = 12;
+      frame_c plain;
+      frame_c owned;
+      frame_c probe;
+
+      // Seed a context on each engine
+      for (int engine = 0; engine < 4; engine++)
+        seed_context(20 + engine, 1, 1'b1, 0, 0, 32'hFFFFFFFF, 1'b1);
+
+      // Load engines 1, 3 and 2
+      wait_cycles(20);
+      foreach (engines[index])
+        send(idle_close_frame(1, 20 + engines[index], 64 * lengths[index]));
+      wait_sent(1);
+
+      // Present both frames in one cycle, then the probe
+      wait_cycles(4);
+      plain = plain_frame(0, 64 * plain_beats, 0, 0);
+      owned = idle_close_frame(1, 20, 64 * owned_beats);
+      probe = idle_close_frame(1, 22, 64 * probe_beats);
+      send(plain);
+      send(owned);
+      send(probe);
+      drain("port 0's frame without a context region on the least-loaded engine");
+      $display("[%0d] owner: least-loaded choice, frames presented at %0d and %0d, last beats %0d and %0d cycles later, engine 2's probe presented at %0d, last beat %0d cycles after port 0's",
+               cycle, plain.t_present, owned.t_present, plain.t_last - plain.t_present, owned.t_last - owned.t_present,
+               probe.t_present, probe.t_last - plain.t_last);
+      if (plain.t_present != owned.t_present)
+        fail($sformatf("bench: frames for the least-loaded choice presented at %0d and %0d", plain.t_present,
+                       owned.t_present));
+
+      // Check that both frames streamed at once
+      if (plain.t_last - plain.t_present > plain_beats + 2)
+        fail($sformatf("port 0's frame without a context region, with engines 1 to 3 open, took %0d cycles for %0d beats",
+                       plain.t_last - plain.t_present, plain_beats));
+      if (owned.t_last - owned.t_present > owned_beats + 2)
+        fail($sformatf("port 1's owner frame for idle engine 0 took %0d cycles for %0d beats; port 0's frame beside it took engine 0",
+                       owned.t_last - owned.t_present, owned_beats));
+
+      // Check that port 0's frame took engine 2
+      if (probe.t_last <= plain.t_last)
+        fail($sformatf("engine 2's %0d-beat probe took its last beat %0d cycles before port 0's frame ended; port 0's frame missed engine 2, the least loaded of engines 1 to 3",
+                       probe_beats, plain.t_last - probe.t_last));
+    endtask
+
     // Owner engine sharing (DR-3), full rings (DR-4), reading rate on an idle engine (DR-1)
     static task automatic test_owner();
       frame_c waiting [$];
@@ -3379,6 +3510,10 @@ module marina_csum_tb;
                    first);
         $display("[%0d] owner: port 0's frame without a context region left engine 0 to port 1's owner frame, and both streamed at once", cycle);
       end
+
+      // Port 0's frame without a context region beside port 1's owner frame, other engines closed or loaded
+      plain_fallback();
+      plain_least_loaded();
       check_counters("owner");
     endtask
 
