@@ -186,12 +186,14 @@ faster_master $toggle SDFHx3_ASAP7_75t_SL
 regsub {_ASAP7_75t_[LR]$} [[$clock_mux getMaster] getName] _ASAP7_75t_SL mux_name
 faster_master $clock_mux $mux_name
 set toggle_out [[$toggle findITerm QN] getNet]
+set splits {}
 foreach iterm [$clock_mux getITerms] {
   if { ![$iterm isInputSignal] || [$iterm getNet] == "NULL" } {
     continue
   }
   set path {}
   set net [$iterm getNet]
+  set feed_nets [list $net]
   while { $net != $toggle_out && [llength $path] < 4 } {
     set driver "NULL"
     foreach candidate [$net getITerms] {
@@ -204,6 +206,7 @@ foreach iterm [$clock_mux getITerms] {
     }
     lappend path $driver
     set net [[$driver findITerm A] getNet]
+    lappend feed_nets $net
   }
   if { $net != $toggle_out } {
     continue
@@ -213,6 +216,38 @@ foreach iterm [$clock_mux getITerms] {
     faster_master $inst $name
     $inst setLocation [expr { $divider_x + [[$toggle getMaster] getWidth] }] $divider_y
   }
+
+  # Keep repair off the divided clock's own path
+  # The phase inverter and the scan path also hang on these nets, and in run
+  # 25 hold repair put 14 buffers on the shared part for their loads, which
+  # delayed clk_lite by 450 ps. Every load that is not on the path moves
+  # behind a buffer of its own, and the path's nets are held, so that repair
+  # buffers behind the split.
+  set feed_cells [concat $path [list $clock_mux]]
+  foreach feed_net [lsort -unique $feed_nets] {
+    set others {}
+    foreach load [$feed_net getITerms] {
+      if { [$load isInputSignal] && [lsearch -exact $feed_cells [$load getInst]] < 0 } {
+        lappend others $load
+      }
+    }
+    if { [llength $others] } {
+      set name "clock_trunk_split_[llength $splits]"
+      set split [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL] $name]
+      [$split findITerm A] connect $feed_net
+      set split_net [odb::dbNet_create $block "${name}_out"]
+      [$split findITerm Y] connect $split_net
+      foreach load $others {
+        $load disconnect
+        $load connect $split_net
+      }
+      $split setLocation $divider_x $divider_y
+      $split setPlacementStatus PLACED
+      lappend splits $split
+    }
+    $feed_net setDoNotTouch 1
+  }
+  puts "clock trunk: [llength [lsort -unique $feed_nets]] nets from the toggle register to the clock mux held, [llength $splits] loads split off"
 }
 
 # Tap the trunk wire at the point nearest the divider
