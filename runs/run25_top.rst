@@ -100,3 +100,29 @@ to the other ingress's credit registers fell from +140.3 ps (run 24's RTL) to +1
 Commit 57bc575 prepares port 0's choice without each engine, so that port 1's head only selects
 one, and gives port 1 the grant that port 0 would make without the exclusion, which is the
 same whenever port 1 uses it (assertion ``a_plain_grant``). The same path then has +116.2 ps.
+
+Placement, clock tree and global routing
+----------------------------------------
+
+Run 25 used 6 threads beside the engine's rebuild. The crossbar grew from 46,851 cells (run 23)
+to 77,075 after the placer's resizing, and the strip holds it with the port stages, the
+dispatch and the AXI4-Lite slave in their regions at its west end (picture below). Legalization
+moved no cell more than 70.8 um, with 1.93 m of wire (run 24: 1.40 m). Placement repair went
+from -333.2 ps (worst at ``u_rx_ingress/ready_q``) to +0.02 ps, and the placement check read
+-7.5 ps, TNS -31.4 ps.
+
+After the clock tree, the hold repair put 14 buffers between the divider's toggle register and
+the clock mux, for the loads of the new phase inverter, and ``clk_lite`` arrived 450 ps late:
+-363.5 ps from the AXI4-Lite seed data to ``u_engine_2``. Commit dc05550 moves every load that
+is not the divided clock behind a split buffer and holds the path's nets; tried on this
+placement, it held 2 nets and split 2 loads. It has not run through the clock tree.
+
+Global routing did not converge. After 15 of its 30 extra rounds the congestion report still
+listed 20,000 tiles (its limit), H 29,820 and V 28,359 of overflow among them (after 5 rounds
+H 43,883 and V 27,140), from x = 160 to 400 um and y = 50 to 230 um, so over the engines as well
+as the strip. The run was stopped there with the session. Doubling the store added 5,104
+flip-flops and a wider select at every engine to a strip that run 24's smaller crossbar had
+already overflowed. The next run must either give the crossbar more tracks (a taller strip,
+which moves the engine rows apart) or make the store smaller in wires; neither is decided.
+
+.. image:: run25_placed.png

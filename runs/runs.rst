@@ -411,3 +411,13 @@ corners. Runs used 8 threads for the engine and 4 to 8 for the top, and trials 4
      - not run
      - 1.40 m of wire after legalization; the crossbar's port stages 120 to 250 um into the strip
      - run24_top.rst
+   * - 25
+     - ``marina_csum``
+     - global routing on commit 57bc575's RTL (four store entries at each engine), stopped after 15 extra rounds
+     - +0.02 after placement repair (-333.2 before), -7.5 at the placement check
+     - -31.4
+     - not judged (the divider's path took 14 hold buffers)
+     - at least 58,179 in the 20,000 tiles reported (H 29,820, V 28,359)
+     - not run
+     - crossbar 77,075 cells after resizing; 1.93 m of wire after legalization
+     - run25_top.rst

@@ -17,9 +17,9 @@ register, so its outputs are 0 from the first `s_axil_aclk` edge of a reset afte
 engine has a store of four beats in front of it that both ports share, so that a port can send
 on while its frame waits for an engine that the other port holds. The testbench checks all of
 these. With contexts spread, the ports reach the 400G bound at 64 bytes and at every measured size
-from 79 bytes on, and fall short at 65 to 75 bytes (see the open items). The layout of this RTL has
-not been run past global placement, so the layout figures below are release 1.0's, on the
-previous RTL, and the current top is not signed off. The engine's RTL did not change.
+from 79 bytes on, and fall short at 65 to 75 bytes (see the open items). The layout of this RTL
+reached global routing and did not converge (run 25), so the layout figures below are release
+1.0's, on the previous RTL, and the current top is not signed off. The engine's RTL did not change.
 
 Release 1.0 is run 22: `make signoff` from a clean checkout of commit c72d9b9 on an empty build.
 Both levels read **SIGNOFF PASS** from the project's sign-off command in that run, the engine
@@ -97,10 +97,13 @@ Closed:
   the steps run one after the other.
 
 Open (each with its figure in signoff/pending, or below):
-- The layout and sign-off of the current RTL (run 25, runs/run25_top.rst). Run 24 placed the
-  previous RTL with unit regions at +0.3 ps after repair, but its global routing overflowed
-  (65,673) because the crossbar's port stages stood in the middle of the strip; they now have a
-  region of their own at the strip's west end (runs/run24_top.rst).
+- The layout and sign-off of the current RTL (run 25, runs/run25_top.rst). Placement closes
+  after repair (+0.02 ps, -7.5 ps at the check), but global routing does not converge: after 15
+  of 30 extra rounds at least 58,179 of overflow remained, over the strip and the engines. The
+  four-entry store makes the crossbar 77,075 cells, and the strip had already overflowed with
+  two entries (run 24). The clock tree's hold repair also delayed `clk_lite` by 450 ps through
+  buffers on the divider's path; the split that keeps repair off that path (commit dc05550) has
+  not yet run through the clock tree.
 - 400G with spread contexts at 65 to 75 bytes: the bench's sweep misses the bound at 65, 74 and
   75 bytes (0.971, 0.959 and 0.994), so `+test=small` fails and sign-off's coverage, mutant and
   gate-level checks cannot be judged on this RTL. A port has no cycle to spare there. It loses
