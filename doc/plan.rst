@@ -76,9 +76,9 @@ reorder entries, and for nothing else beyond the store described next. An engine
 beats, because the top sends none without a credit.
 
 An engine takes whole frames, one at a time. In front of each engine the crossbar has a store of
-four beat entries that both ports share, with each port's beats kept in order. A beat that its
+two beat entries that both ports share, with each port's beats kept in order. A beat that its
 engine cannot take at once, because the engine is taking the other port's frame, waits there,
-and a port that finds all four entries full waits until the engine turns to its frame. An idle engine takes the two ports' frames in turn. Port 0's
+and a port that finds both entries full waits until the engine turns to its frame. An idle engine takes the two ports' frames in turn. Port 0's
 frame without an owner avoids the engine that port 1's owner frame wants in the same cycle. Only
 when no other engine is open to it do both reach that engine, and then port 0's goes first. A beat for an idle engine with an empty store passes straight through, so
 the store adds no cycle to the latency below. Dispatch decides each engine's beat and store
@@ -156,11 +156,13 @@ An engine then has less than a cycle to spare per frame, and must start reading 
 without a gap.
 
 When the two ports send to one engine, the engine takes one of the frames and the other port's
-beats wait in its store. A port loses a cycle only when its beat finds all four entries full.
+beats wait in its store. A port loses a cycle only when its beat finds both entries full.
 With contexts spread, an engine is offered half a beat per cycle on average, and the store fills
 only when several frames in a row meet at one engine. Frames of 65 to 74 bytes take two beats,
 so a port at one beat a cycle has no cycle to spare and loses every such wait. Each entry holds a
-whole 638-bit beat, so the store is sized for area at four entries. A port needs 0.991 beats a
+whole 638-bit beat, so the store is sized for area at two entries. Four entries would take the
+top to 64,168 synthesized cells outside the engines, over the 54,000 that sign-off's size check
+allows, and three would still exceed it. A port needs 0.991 beats a
 cycle for line rate at 75 bytes, 0.951 at 79 and 0.948 at 129 bytes, so it has 0.9%, 4.9% and
 5.2% of its cycles to spare for the waits.
 
@@ -168,8 +170,8 @@ A frame also holds one of its engine's 16 descriptor entries from its grant unti
 leaves the engine. With frames falling at random on the engines, an engine that gets several in
 a row can have all 16 in flight, and the next frame for it waits. At 65 to 75 bytes these waits
 are lost too. The testbench run ``+test=small`` measures frames of 64, 65, 74, 75, 79, 80, 97,
-129, 133 and 140 bytes against the bound and fails at 65, 74 and 75 bytes, at 0.971, 0.959 and
-0.994 of it (commit e2ec6f7). Every other size meets it.
+129, 133 and 140 bytes against the bound and fails at 65, 74, 75, 129 and 133 bytes, at 0.946,
+0.953, 0.949, 0.972 and 0.986 of it (run 26's RTL). Every other size meets it.
 
 Results retire at one word per cycle on each port. A frame that reserves w words keeps up with
 a 400G port down to 47.06 w - 20 bytes, so frames with one digest word reach line rate from 75

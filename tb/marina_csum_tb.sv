@@ -470,7 +470,7 @@ module marina_csum_tb;
   endfunction
 
   // Beat entries in the store in front of each engine, shared by both ports
-  localparam int STORE_ENTRIES = 4;
+  localparam int STORE_ENTRIES = 2;
 
   // Traffic profiles
   localparam int MODE_MIXED = 1;

@@ -53,7 +53,7 @@ module marina_csum (
 );
 
   localparam int ENGINES = 4;
-  localparam int STORE   = 4;
+  localparam int STORE   = 2;
 
   // Reset copies
   localparam int RESET_ENGINE   = 0;
