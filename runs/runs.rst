@@ -421,3 +421,13 @@ corners. Runs used 8 threads for the engine and 4 to 8 for the top, and trials 4
      - not run
      - crossbar 77,075 cells after resizing; 1.93 m of wire after legalization
      - run25_top.rst
+   * - 26
+     - ``marina_csum``
+     - global routing on commit a116c7f's RTL (two store entries), stopped after 5 extra rounds
+     - +0.4 after placement repair (-228.4 before); -11.9 after the tree (flow)
+     - not measured
+     - +14.7 after the tree (flow), 2,869 buffers
+     - at least 74,771 in the 20,000 tiles reported (H 36,630, V 38,141)
+     - not run
+     - 50,744 synthesized cells; 1.38 m of wire after legalization
+     - run26_top.rst

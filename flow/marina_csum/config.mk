@@ -66,6 +66,12 @@ export MIN_CLK_ROUTING_LAYER   = M4
 # Placement
 export PLACE_DENSITY           = 0.60
 
+# Cap the placer's step growth below the stock 1.05
+# On run 26's netlist (two store entries) the Nesterov placement diverged at
+# 1.05: overflow fell to 0.46 by iteration 240, then wire length rose from
+# 1.35 to 21 m by iteration 480 and the overflow stayed above 0.8.
+export MAX_PLACE_STEP_COEF     = 1.02
+
 # Repair slew 20% below the limit
 # The platform's average wire RC underestimates the routed wires on M2 to M4:
 # run 17t kept 185 pins over the limit at SS, among them BUFx16f wire buffers

@@ -68,3 +68,149 @@ foreach engine $engines {
   puts [format "crossbar regions: %s, %d drivers in %.1f x %.1f um" $name $count \
     [expr { double([$box xMax] - [$box xMin]) / $dbu }] [expr { double($y1 - $y0) / $dbu }]]
 }
+
+# Hold each engine's store over that engine's input pins
+# Left free, the four stores packed at the placer's target density between
+# x = 165 and 350 um, pulled toward the spines' west end, and global routing
+# overflowed over x = 120 to 240 um, in the strip and in engine 1's pin edge
+# (run 26: H 36,630 and V 38,141 after 5 rounds), while the strip east of
+# 350 um stayed almost empty. Each engine's store entries, the logic that
+# loads them and the rest of its beat select get a region over the span of
+# that engine's input pins, in the half of the strip on the engine's side.
+proc crossbar_sequential { inst } {
+  set master [[$inst getMaster] getName]
+  foreach prefix {DFF SDF ICG DLL DHL} {
+    if { [string match ${prefix}* $master] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc crossbar_engine_index { name } {
+  if { [regexp {^u_crossbar/g_engine\\?\[(\d+)\\?\]} $name -> index] } {
+    return $index
+  }
+  return -1
+}
+
+set north_edge {}
+set south_edge {}
+foreach engine $engines {
+  if { [$engine getOrient] eq "MX" } {
+    lappend north_edge [[$engine getBBox] yMin]
+  } else {
+    lappend south_edge [[$engine getBBox] yMax]
+  }
+}
+set strip_middle [expr { ([tcl::mathfunc::max {*}$south_edge] + [tcl::mathfunc::min {*}$north_edge]) / 2 }]
+set store_margin [expr { int(5.0 * $dbu) }]
+set store_boxes [dict create]
+set store_cells [dict create]
+
+foreach engine $engines {
+  set name [$engine getName]
+  regexp {(\d+)$} $name -> index
+  set box [$engine getBBox]
+
+  # Start from the drivers of the engine's inputs and span their pins
+  set queue {}
+  set pin_x0 ""
+  set pin_x1 ""
+  foreach iterm [$engine getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if { [$other isOutputSignal] } {
+        set driver [$other getInst]
+      }
+    }
+    if { $driver eq "" || ![string match u_crossbar/* [$driver getName]] } {
+      continue
+    }
+    lappend queue $driver
+    set x [[$iterm getBBox] xCenter]
+    if { $pin_x0 eq "" || $x < $pin_x0 } { set pin_x0 $x }
+    if { $pin_x1 eq "" || $x > $pin_x1 } { set pin_x1 $x }
+  }
+  if { $pin_x0 eq "" } {
+    error "crossbar regions: no crossbar driver at $name"
+  }
+
+  # Face the box toward the engine, from its input band to the strip's middle
+  set x0 [expr { max([$box xMin], $pin_x0 - $store_margin) }]
+  set x1 [expr { min([$box xMax], $pin_x1 + $store_margin) }]
+  if { [$engine getOrient] eq "MX" } {
+    set y0 $strip_middle
+    set y1 [expr { [$box yMin] - $halo - $band }]
+  } else {
+    set y0 [expr { [$box yMax] + $halo + $band }]
+    set y1 $strip_middle
+  }
+  dict set store_boxes $name [list $x0 $y0 $x1 $y1]
+
+  # Walk back through the select and the entries to the spine and the dispatch
+  # A register of this engine's store is taken and walked through its D
+  # input only; any other register ends the walk.
+  set seen [dict create]
+  while { [llength $queue] } {
+    set inst [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set sequential [crossbar_sequential $inst]
+    foreach iterm [$inst getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      if { $sequential && [[$iterm getMTerm] getName] ne "D" } {
+        continue
+      }
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if { ![$other isOutputSignal] } {
+          continue
+        }
+        set driver [$other getInst]
+        set driver_name [$driver getName]
+        if { [dict exists $seen $driver_name] || [[$driver getMaster] isBlock]
+             || ![string match u_crossbar/* $driver_name] } {
+          continue
+        }
+        dict set seen $driver_name 1
+        if { [crossbar_sequential $driver] && [crossbar_engine_index $driver_name] != $index } {
+          continue
+        }
+        if { [$driver getGroup] eq "NULL" } {
+          dict lappend store_cells $driver_name $name
+        }
+        lappend queue $driver
+      }
+    }
+  }
+}
+
+# Group the cells that one engine's walk reaches
+# Cells that several walks reach, such as the spines' own buffers, stay free.
+foreach engine $engines {
+  set name [$engine getName]
+  lassign [dict get $store_boxes $name] x0 y0 x1 y1
+  set region [odb::dbRegion_create $block ${name}_store_units]
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region ${name}_store_units]
+  set count 0
+  dict for {cell owners} $store_cells {
+    if { $owners eq [list $name] } {
+      $group addInst [$block findInst $cell]
+      incr count
+    }
+  }
+  puts [format "crossbar regions: %s store, %d cells in %.1f x %.1f um at (%.1f, %.1f)" $name $count \
+    [expr { double($x1 - $x0) / $dbu }] [expr { double($y1 - $y0) / $dbu }] \
+    [expr { double($x0) / $dbu }] [expr { double($y0) / $dbu }]]
+}
