@@ -431,3 +431,13 @@ corners. Runs used 8 threads for the engine and 4 to 8 for the top, and trials 4
      - not run
      - 50,744 synthesized cells; 1.38 m of wire after legalization
      - run26_top.rst
+   * - 26, engine
+     - ``csum_engine``
+     - ``signoff run`` in full on the engine rebuilt for run 25 (its flow reads only its own wrappers): SIGNOFF FAIL on gatesim and record, both from the failing ``+test=small``, since listed as pending (OPEN)
+     - +7.2 at SS (sign-off)
+     - 0 (sign-off)
+     - +5.9 at FF (sign-off)
+     - 0
+     - 0 router violations, 0 deck violations
+     - 47,403 logic cells, 51,230 placed; 50.24 mW, IR drop 0.27%
+     - run26_top.rst

@@ -1,8 +1,8 @@
 name,figure,value
 csum_engine,bench_long_frame_latency_cycles,42
-csum_engine,bench_port_bytes_per_cycle,59.56
+csum_engine,bench_port_bytes_per_cycle,59.82
 csum_engine,bench_result_latency_cycles,24
-csum_engine,bench_single_context_1500_bytes_per_cycle,26.32
+csum_engine,bench_single_context_1500_bytes_per_cycle,26.28
 csum_engine,bench_single_context_64_bytes_per_cycle,5.33
 csum_engine,bench_spread_140_line_rate_ratio,1.036
 csum_engine,bench_spread_80_line_rate_ratio,1.019
@@ -22,9 +22,9 @@ csum_engine,synth_cells,51692
 csum_engine,timed_endpoints,50918
 csum_engine,wire_length_um,507763
 marina_csum,bench_long_frame_latency_cycles,42
-marina_csum,bench_port_bytes_per_cycle,59.56
+marina_csum,bench_port_bytes_per_cycle,59.82
 marina_csum,bench_result_latency_cycles,24
-marina_csum,bench_single_context_1500_bytes_per_cycle,26.32
+marina_csum,bench_single_context_1500_bytes_per_cycle,26.28
 marina_csum,bench_single_context_64_bytes_per_cycle,5.33
 marina_csum,bench_spread_140_line_rate_ratio,1.036
 marina_csum,bench_spread_80_line_rate_ratio,1.019
