@@ -43,14 +43,25 @@ export TOP_CHANNEL             = 11.448
 # Band of the strip in front of each engine's pins for its input drivers
 # A 20 um band left 113 other cells without a legal place (DPL-0036).
 export TOP_ENGINE_BAND         = 6
-# Regions at the strip's west end, west to east: name, cells, width in um
-# (unit_regions.tcl). The crossbar's two port stages hold 2,552 flip-flops
-# (970 um2 with their clock gates after the tree), the dispatch synthesizes
-# to 262 um2 and the AXI4-Lite slave to 301 um2; each box spans the 39.6 um
-# between the input bands.
-export TOP_UNIT_REGIONS        = spine u_crossbar/g_port* 45 dispatch u_dispatch/* 35 lite u_lite_regs/* 60
-# Each ingress port in the half of the west column beside its pins
-export TOP_PORT_REGIONS        = tx_ingress u_tx_ingress/* north rx_ingress u_rx_ingress/* south
+# Engines whose store gets a region over their input pins (crossbar_regions.tcl)
+# With regions at all four, global placement diverged near iteration 690 in
+# run 28 and in a copy at a target density of 0.70 (GPL-0307). With the
+# west engines' stores free, it went back to its snapshot at an overflow of
+# 0.25, as in run 27.
+export TOP_STORE_REGIONS       = u_engine_2 u_engine_3
+# Regions in the strip between the input bands: name, cells, west edge from
+# the core's west edge and width, in um (unit_regions.tcl). The crossbar's
+# two port stages hold 2,552 flip-flops (970 um2 with their clock gates
+# after the tree) at the strip's west end. The AXI4-Lite slave (301 um2)
+# stands east of the west engines' input pins, beside their seed pins, so
+# that the west engines' stores can sit in front of their own pins.
+export TOP_UNIT_REGIONS        = spine u_crossbar/g_port* 20 45 lite u_lite_regs/* 235 50
+# West column: each ingress port at the end beside its pins, the dispatch
+# (262 um2) between them, in a box of TOP_COLUMN_MIDDLE um at the strip's
+# middle
+export TOP_PORT_REGIONS        = tx_ingress u_tx_ingress/* north rx_ingress u_rx_ingress/* south \
+                                 dispatch u_dispatch/* middle
+export TOP_COLUMN_MIDDLE       = 40
 export PRE_FLOORPLAN_TCL       = $(PROJECT_ROOT)/flow/scripts/outline_top.tcl
 export FOOTPRINT_TCL           = $(PROJECT_ROOT)/flow/scripts/floorplan_top.tcl
 export MACRO_ROWS_HALO_X       = 2.16

@@ -69,14 +69,14 @@ foreach engine $engines {
     [expr { double([$box xMax] - [$box xMin]) / $dbu }] [expr { double($y1 - $y0) / $dbu }]]
 }
 
-# Hold each east engine's store over that engine's input pins
+# Hold each engine's store over that engine's input pins
 # Left free, the four stores packed at the placer's target density between
 # x = 165 and 350 um, pulled toward the spines' west end, and global routing
 # overflowed over x = 120 to 240 um, in the strip and in engine 1's pin edge
 # (run 26: H 36,630 and V 38,141 after 5 rounds), while the strip east of
-# 350 um stayed almost empty. Each east engine's store entries, the logic
-# that loads them and the rest of its beat select get a region over the span
-# of that engine's input pins, in the half of the strip on the engine's side.
+# 350 um stayed almost empty. Each engine's store entries, the logic that
+# loads them and the rest of its beat select get a region over the span of
+# that engine's input pins, in the half of the strip on the engine's side.
 proc crossbar_sequential { inst } {
   set master [[$inst getMaster] getName]
   foreach prefix {DFF SDF ICG DLL DHL} {
@@ -194,18 +194,27 @@ foreach engine $engines {
   }
 }
 
-# Group the cells that one east engine's walk reaches
+# Group the cells that one engine's walk reaches
 # Cells that several walks reach, such as the spines' own buffers, stay free.
-# The west engines' stores already sat over their pins in run 26. A region
-# there overlaps the unit regions at the strip's west end, and with both the
-# placer diverged at iteration 690, as the spine stage's box overflowed.
-set die_middle [expr { ([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2 }]
+# A store's box stops at the unit boxes in the strip: where the two overlapped,
+# the placer diverged at iteration 690 as the spine stage's box overflowed.
+set core_x0 [[$block getCoreArea] xMin]
 foreach engine $engines {
   set name [$engine getName]
-  if { [[$engine getBBox] xMin] < $die_middle } {
+  if { $name ni $::env(TOP_STORE_REGIONS) } {
     continue
   }
   lassign [dict get $store_boxes $name] x0 y0 x1 y1
+  foreach {unit pattern west width} $::env(TOP_UNIT_REGIONS) {
+    set unit_x0 [expr { $core_x0 + int($west * $dbu) }]
+    set unit_x1 [expr { $unit_x0 + int($width * $dbu) }]
+    if { $unit_x0 <= $x0 && $x0 < $unit_x1 } {
+      set x0 $unit_x1
+    }
+    if { $unit_x0 < $x1 && $x1 <= $unit_x1 } {
+      set x1 $unit_x0
+    }
+  }
   set region [odb::dbRegion_create $block ${name}_store_units]
   odb::dbBox_create $region $x0 $y0 $x1 $y1
   $region setRegionType INCLUSIVE

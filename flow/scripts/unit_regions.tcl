@@ -1,22 +1,18 @@
-# Unit regions at the west end
+# Unit regions in the strip and the west column
 
-# Hold the ingress ports in the west column, and the crossbar's port stages,
-# the dispatch and the AXI4-Lite slave at the strip's west end between them
+# Hold the ingress ports and the dispatch in the west column, the crossbar's
+# port stages at the strip's west end and the AXI4-Lite slave east of the
+# west engines' input pins
 # Global placement here is not timing driven, and in run 23 the store's
 # 5,104 entry bits filled the strip and pushed the dispatch to its east end,
-# 480 um from the ingress registers that its grant loads: repair started at
-# -1,779 ps on that path, and -982 ps remained on the AXI4-Lite read data,
-# whose slave had been spread over the west column and the strip. With only
-# the dispatch and the slave held (run 24's first placement), the ingress
-# ports followed the crossbar's registers along the whole strip, and the
-# grant crossed it twice (-1,598 ps). With the ports held too, the crossbar's
-# port stages sat 120 to 250 um into the strip, so that the two ports' head
-# beats and both spines, 2,552 wires, ran side by side there, and global
-# routing overflowed by 65,673 over x = 100 to 250 um (run 24). Each ingress
-# gets the half of the west column beside its pins; the port stages, the
-# dispatch and the slave get boxes in the strip's middle band, in that order
-# from the west, clear of the engines' input bands, so that only the spines
-# run east.
+# 480 um from the ingress registers that its grant loads. With the ports
+# free, they followed the crossbar's registers along the strip (run 24), and
+# with the port stages free, the head beats and both spines ran side by side
+# into the strip, so global routing overflowed by 65,673 (run 24). With the
+# dispatch and the slave at the strip's west end too, the west engines'
+# stores were pushed east of most of their pins, and their entries' outputs
+# ran back west beside the spines: over 3,000 nets crossed x = 140 um, and
+# global routing overflowed by 74,771 there (runs 26 and 27).
 # crossbar_release.tcl drops these regions before the first legalization, as
 # it does the crossbar's.
 set block [ord::get_db_block]
@@ -41,7 +37,6 @@ if { [llength $north] != 2 || [llength $south] != 2 } {
 set halo [expr { int(($::env(TOP_ENGINE_PIN_HALO) + $::env(TOP_ENGINE_BAND)) * $dbu) }]
 set y0 [expr { [tcl::mathfunc::max {*}$south] + $halo }]
 set y1 [expr { [tcl::mathfunc::min {*}$north] - $halo }]
-set x0 [expr { [[$block getCoreArea] xMin] + int($::env(TOP_WEST_COLUMN) * $dbu) }]
 
 # Put every cell whose name matches a pattern in an inclusive region of one
 # box, but for cells that the crossbar regions already hold
@@ -69,22 +64,24 @@ proc unit_region { name pattern box } {
     [expr { double($x0) / $dbu }] [expr { double($y0) / $dbu }]]
 }
 
-# Strip boxes, west to east: name, instance pattern, width in um
-foreach {name pattern width} $::env(TOP_UNIT_REGIONS) {
-  set x1 [expr { $x0 + int($width * $dbu) }]
-  unit_region $name $pattern [list $x0 $y0 $x1 $y1]
-  set x0 $x1
+# Strip boxes: name, instance pattern, west edge and width in um
+set core [$block getCoreArea]
+foreach {name pattern west width} $::env(TOP_UNIT_REGIONS) {
+  set box_x0 [expr { [$core xMin] + int($west * $dbu) }]
+  set box_x1 [expr { $box_x0 + int($width * $dbu) }]
+  unit_region $name $pattern [list $box_x0 $y0 $box_x1 $y1]
 }
 
-# West column halves, split at the strip's middle: name, pattern, north or south
-set core [$block getCoreArea]
+# West column: name, pattern, and north end, south end or middle
 set column_x1 [expr { [$core xMin] + int($::env(TOP_WEST_COLUMN) * $dbu) }]
 set middle [expr { ($y0 + $y1) / 2 }]
-foreach {name pattern half} $::env(TOP_PORT_REGIONS) {
-  switch $half {
-    north { set box [list [$core xMin] $middle $column_x1 [$core yMax]] }
-    south { set box [list [$core xMin] [$core yMin] $column_x1 $middle] }
-    default { error "unit regions: $name is in half $half, not north or south" }
+set middle_half [expr { int($::env(TOP_COLUMN_MIDDLE) * $dbu / 2) }]
+foreach {name pattern part} $::env(TOP_PORT_REGIONS) {
+  switch $part {
+    north { set box [list [$core xMin] [expr { $middle + $middle_half }] $column_x1 [$core yMax]] }
+    south { set box [list [$core xMin] [$core yMin] $column_x1 [expr { $middle - $middle_half }]] }
+    middle { set box [list [$core xMin] [expr { $middle - $middle_half }] $column_x1 [expr { $middle + $middle_half }]] }
+    default { error "unit regions: $name is in part $part, not north, south or middle" }
   }
   unit_region $name $pattern $box
 }

@@ -75,7 +75,8 @@ Closed:
 - The specification, interface and design review (doc/), the integration guide
   (doc/integration.rst), and a Python reference model with its tests.
 - The full RTL of every unit of the plan, with all 24 macros behind wrappers, and the
-  self-checking testbench: 12 runs pass at both levels with 100% line and branch coverage.
+  self-checking testbench: in release 1.0 its 12 runs pass at both levels with 100% line and
+  branch coverage; on main every run but `+test=small` passes (see the open items).
 - Synthesis, floorplan, power grid, scan, placement, clock trees, routing and GDS of both levels
   from committed scripts, with a timing ECO at the top on its global routes, a swap ECO on the
   routed engine, and two ECO stages on the routed top (`make top-eco`, `make top-eco-last`),
@@ -91,9 +92,10 @@ Closed:
 - CI (`make ci`, 14 steps): the model tests, the function checks of both levels, the own checks'
   bad inputs, the engine through placement and scan stitching with its placed and floorplan
   checks, and `signoff run --early` at both levels, the engine's on its stitched database.
-  `.ci/run` passed in 38 minutes on a clean clone at commit e4e9b65 with three threads, beside
-  the top's placement, and in 1,734 s (29 minutes) with eight threads and nothing beside it at
-  commit 3792b11, over the 20-minute aim. The mutant proofs take tens of GB, so
+  The function checks accept only the failures that signoff/pending lists. `.ci/run` passed in
+  34 minutes on a clean clone at commit a116c7f with four threads, beside the top's placement,
+  and in 1,734 s (29 minutes) with eight threads and nothing beside it at commit 3792b11, over
+  the 20-minute aim. The mutant proofs take tens of GB, so
   the steps run one after the other.
 
 Open (each with its figure in signoff/pending, or below):
