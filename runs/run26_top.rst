@@ -117,9 +117,5 @@ half of the stores feed engines 2 and 3 there. The run was stopped after 5 round
 Fix
 ---
 
-Run 27 gives each engine's store a placement region over the span of that engine's input pins,
-in the half of the strip on the engine's side (``crossbar_regions.tcl``). The cells are found by
-walking back from the engine's input drivers through the beat select and the store entries to
-the spine registers and the dispatch; each engine's walk finds 5,688 cells, and cells that more
-than one walk reaches stay free. The regions guide global placement only and are dropped before
-legalization, as the others are.
+Runs 27 and 28 give the stores placement regions over their engines' input pins and clear the
+strip's west end (runs/run27_28_top.rst).

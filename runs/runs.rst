@@ -441,3 +441,13 @@ corners. Runs used 8 threads for the engine and 4 to 8 for the top, and trials 4
      - 0 router violations, 0 deck violations
      - 47,403 logic cells, 51,230 placed; 50.24 mW, IR drop 0.27%
      - run26_top.rst
+   * - 27
+     - ``marina_csum``
+     - global routing, run 26's netlist with the east engines' stores held over their pins, stopped after 5 extra rounds
+     - +5.1 after placement repair (-184.3 before); -6.7 after the tree (flow)
+     - not measured
+     - +14.7 after the tree (flow), 3,109 buffers
+     - at least 109,358 in the 20,000 tiles reported (H 53,372, V 55,986)
+     - not run
+     - 1.32 m of wire after legalization; 3,042 nets across x = 140 um
+     - run27_28_top.rst
