@@ -387,7 +387,7 @@ about 51,440 cells the engine comes out larger than the estimate above.
     |     | u_engine_0  (MX)  | ch | u_engine_2  (MX)  |     |
     | tx  |   pins south      |    |   pins south      | tx  |
     | in  +-------------------+----+-------------------+ res |
-    |     |  strip: dispatch, crossbar stages, spines        |
+    | dsp |  strip: crossbar stages, stores, spines, slave   |
     | rx  |  clock trunk along the middle                    |
     | in  +-------------------+----+-------------------+ rx  |
     |     | u_engine_1  (R0)  | ch | u_engine_3  (R0)  | res |
@@ -397,12 +397,15 @@ about 51,440 cells the engine comes out larger than the estimate above.
 
 The north engines are mirrored (MX) so that every engine's pins face the strip, and each
 engine's clock pin is at the middle of that edge. The west column holds the port registers and
-skid buffers. The dispatch and the AXI4-Lite slave are held at the strip's west end, between the
-two ports' skid buffers, by placement regions that guide global placement only: the dispatch in
-the first 35 um of the strip and the slave in the next 60 um, each over the strip's middle band
-between the engines' input bands. Global placement at the top is not timing driven, and without
-them the stores of the crossbar filled the strip and pushed the dispatch to its east end, 480 um
-from the registers that its grants load (run 23). The east column holds the four reorder macros, two for each port beside its result pins, and the
+skid buffers, each port at the end beside its pins, and the dispatch between them, at the
+strip's middle. The crossbar's port stages hold the strip's west end, and the AXI4-Lite slave
+stands in the strip east of the west engines' input pins, beside their seed pins. Placement
+regions hold each of these, and the east engines' stores over their input pins. The regions
+guide global placement only. Global placement at the top is not timing driven, and without them
+the stores filled the strip and pushed the dispatch to its east end, 480 um from the registers
+that its grants load (run 23). With the dispatch and the slave at the strip's west end, the west
+engines' stores stood east of their pins, and over 3,000 nets crossed the strip at x = 140 um
+(run 27). The east column holds the four reorder macros, two for each port beside its result pins, and the
 retire logic. The channel between the west and east engines is a plain channel with repeaters
 and clock buffers only.
 
