@@ -85,3 +85,66 @@ stay at the strip's west end. With store regions at all four engines, global pla
 again near iteration 690, and a copy at a target density of 0.70 diverged the same way. With the
 west stores free it went back to its snapshot at an overflow of 0.250 (a copy of the stage),
 as in run 27. Run 28 uses that setting.
+
+Legalization then moved no cell more than 117.2 um, with 1.19 m of wire (run 27: 1.32 m).
+Repair closed placement from -142.4 ps (``u_tx_ingress/ready_q``) to +1.7 ps, and both modes'
+placement checks passed. After the tree, setup read +5.1 ps and hold +14.7 ps on the flow's
+estimate, with 4,237 hold buffers. The west engines' stores now stand over their own pins, from
+x = 65 to 225 um (picture below).
+
+Global routing
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Overflow in the congestion report
+     - Run 27, 5 rounds
+     - Run 28, 5 rounds
+     - Run 28, 10 rounds
+   * - Tiles listed
+     - 20,000 (limit)
+     - 310
+     - 131
+   * - Horizontal
+     - 53,372
+     - 22,870
+     - 813
+   * - Vertical
+     - 55,986
+     - 11
+     - 7,450
+   * - On the clock trunk net ``clock_trunk_strip_2_out``
+     - (in the above)
+     - 22,643 in 125 tiles
+     - 8,176
+   * - On every other net
+     - (in the above)
+     - 238
+     - 87
+
+After 10 rounds only the trunk is left. Its east branch runs along the strip's middle from the
+divider's tap to the east tap at x = 414.5 um, under the rule of three times the width on M6
+and M7 and twice the spacing. Each tile that it cannot have reads a usage of 200 against a
+capacity of 17 to 19:
+
+.. code-block:: text
+
+   violation type: Horizontal congestion
+       srcs: net:clock_trunk_strip_2_out
+       comment: capacity:19 usage:200 overflow:181
+       bbox = (354.5400, 141.9300) - (355.1100, 142.5000) on Layer -
+
+The same net read a usage of 200 in 12 tiles in run 26 and in 97 tiles in run 27, as the east
+stores moved into the strip's middle beside it. In release 1.0 the strip east of the channel
+held almost no cells. Global routing was still running its extra rounds when this record was
+written, and its end is not recorded here.
+
+.. image:: run28_placed.png
+
+Next
+----
+
+The trunk's branch must keep its tracks through the east stores: either a band along the strip's
+middle that the store regions and the placer leave free, or the trunk's strip wires laid before
+global routing, as the plan's fixed trunk describes. The stores' other nets route.

@@ -99,13 +99,15 @@ Closed:
   the steps run one after the other.
 
 Open (each with its figure in signoff/pending, or below):
-- The layout and sign-off of the current RTL (run 25, runs/run25_top.rst). Placement closes
-  after repair (+0.02 ps, -7.5 ps at the check), but global routing does not converge: after 15
-  of 30 extra rounds at least 58,179 of overflow remained, over the strip and the engines. The
-  four-entry store makes the crossbar 77,075 cells, and the strip had already overflowed with
-  two entries (run 24). The clock tree's hold repair also delayed `clk_lite` by 450 ps through
-  buffers on the divider's path; the split that keeps repair off that path (commit dc05550) has
-  not yet run through the clock tree.
+- The layout and sign-off of the current RTL. Run 28 (runs/run27_28_top.rst) places it with
+  the dispatch in the west column and the AXI4-Lite slave east of the west engines' input pins,
+  closes placement (+1.7 ps) and the clock tree (+5.1 ps setup, +14.7 ps hold on the flow's
+  estimate), and leaves global routing, after 10 extra rounds, with 87 of overflow on all nets
+  but one clock trunk net, which reads 8,176: its wide-wire rule finds no free tracks where the
+  east engines' stores meet at the strip's middle. Runs 26 and 27 overflowed by 74,771 and
+  109,358 after 5 rounds with the dispatch and slave at the strip's west end. Detailed routing,
+  the ECO stages and sign-off of the top have not been run on this RTL. The engine, rebuilt for
+  run 25, passes every layout, timing, power and IR check of sign-off (runs table, row 26).
 - 400G with spread contexts: the bench's sweep misses the bound at 65, 74, 75, 129 and 133
   bytes (0.946, 0.953, 0.949, 0.972 and 0.986), so `+test=small` fails and sign-off's coverage,
   mutant and gate-level checks cannot be judged on this RTL. A port has no cycle to spare at 65
