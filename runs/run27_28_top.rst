@@ -102,28 +102,34 @@ Global routing
      - Run 27, 5 rounds
      - Run 28, 5 rounds
      - Run 28, 10 rounds
+     - Run 28, 15 rounds
    * - Tiles listed
      - 20,000 (limit)
      - 310
      - 131
+     - 96
    * - Horizontal
      - 53,372
      - 22,870
      - 813
+     - 281
    * - Vertical
      - 55,986
      - 11
      - 7,450
-   * - On the clock trunk net ``clock_trunk_strip_2_out``
+     - 1,056
+   * - On clock trunk nets (``clock_trunk_strip_2_out`` at 5 rounds)
      - (in the above)
      - 22,643 in 125 tiles
      - 8,176
+     - 1,237
    * - On every other net
      - (in the above)
      - 238
      - 87
+     - 100
 
-After 10 rounds only the trunk is left. Its east branch runs along the strip's middle from the
+From 10 rounds on almost only the trunk is left. Its east branch runs along the strip's middle from the
 divider's tap to the east tap at x = 414.5 um, under the rule of three times the width on M6
 and M7 and twice the spacing. Each tile that it cannot have reads a usage of 200 against a
 capacity of 17 to 19:

@@ -457,7 +457,7 @@ corners. Runs used 8 threads for the engine and 4 to 8 for the top, and trials 4
      - +1.7 after placement repair (-142.4 before); +5.1 after the tree (flow)
      - not measured
      - +14.7 after the tree (flow), 4,237 buffers
-     - 8,263 after 10 extra rounds, all but 87 on one clock trunk net (5 rounds: H 22,870, V 11)
+     - 1,337 after 15 extra rounds, all but 100 on the clock trunk (5 rounds: H 22,870, V 11)
      - not run
      - 1.19 m of wire after legalization
      - run27_28_top.rst

@@ -102,8 +102,8 @@ Open (each with its figure in signoff/pending, or below):
 - The layout and sign-off of the current RTL. Run 28 (runs/run27_28_top.rst) places it with
   the dispatch in the west column and the AXI4-Lite slave east of the west engines' input pins,
   closes placement (+1.7 ps) and the clock tree (+5.1 ps setup, +14.7 ps hold on the flow's
-  estimate), and leaves global routing, after 10 extra rounds, with 87 of overflow on all nets
-  but one clock trunk net, which reads 8,176: its wide-wire rule finds no free tracks where the
+  estimate), and leaves global routing, after 15 extra rounds, with 100 of overflow on all nets
+  but the clock trunk, which reads 1,237: its wide-wire rule finds too few free tracks where the
   east engines' stores meet at the strip's middle. Runs 26 and 27 overflowed by 74,771 and
   109,358 after 5 rounds with the dispatch and slave at the strip's west end. Detailed routing,
   the ECO stages and sign-off of the top have not been run on this RTL. The engine, rebuilt for
