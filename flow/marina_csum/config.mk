@@ -49,6 +49,10 @@ export TOP_ENGINE_BAND         = 6
 # west engines' stores free, it went back to its snapshot at an overflow of
 # 0.25, as in run 27.
 export TOP_STORE_REGIONS       = u_engine_2 u_engine_3
+# Band along the strip's middle left to the clock trunk's east branch, in um
+# (crossbar_regions.tcl): the store boxes stop short of it and a placement
+# blockage keeps it free during global placement
+export TOP_TRUNK_BAND          = 4
 # Regions in the strip between the input bands: name, cells, west edge from
 # the core's west edge and width, in um (unit_regions.tcl). The crossbar's
 # two port stages hold 2,552 flip-flops (970 um2 with their clock gates
