@@ -405,11 +405,11 @@ guide global placement only. Global placement at the top is not timing driven, a
 the stores filled the strip and pushed the dispatch to its east end, 480 um from the registers
 that its grants load (run 23). With the dispatch and the slave at the strip's west end, the west
 engines' stores stood east of their pins, and over 3,000 nets crossed the strip at x = 140 um
-(run 27). The east stores' boxes stop 2 um short of the strip's middle on each side, and a
-placement blockage keeps that 4 um band free during global placement, so that the clock trunk's
-east branch, which needs two M6 tracks there, keeps them: with the boxes meeting at the middle,
-global routing found no such tracks in 125 of its tiles after 5 rounds (run 28). The east column holds the four reorder macros, two for each port beside its result pins, and the
-retire logic. The channel between the west and east engines is a plain channel with repeaters
+(run 27). The east stores' boxes stop 2 um short of the strip's middle on each side, so that
+the clock trunk's east branch, which needs two M6 tracks in that 4 um band, keeps them: with
+the boxes meeting at the middle, global routing found no such tracks in 125 of its tiles after
+5 rounds (run 28). The east column holds the four reorder macros, two for each port beside its
+result pins, and the retire logic. The channel between the west and east engines is a plain channel with repeaters
 and clock buffers only.
 
 The strip carries the two spines and the four result buses east to west, about 1,580 wires. Over

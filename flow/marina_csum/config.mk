@@ -50,8 +50,7 @@ export TOP_ENGINE_BAND         = 6
 # 0.25, as in run 27.
 export TOP_STORE_REGIONS       = u_engine_2 u_engine_3
 # Band along the strip's middle left to the clock trunk's east branch, in um
-# (crossbar_regions.tcl): the store boxes stop short of it and a placement
-# blockage keeps it free during global placement
+# (crossbar_regions.tcl): the store boxes stop short of it
 export TOP_TRUNK_BAND          = 4
 # Regions in the strip between the input bands: name, cells, west edge from
 # the core's west edge and width, in um (unit_regions.tcl). The crossbar's

@@ -111,10 +111,10 @@ set strip_middle [expr { ([tcl::mathfunc::max {*}$south_edge] + [tcl::mathfunc::
 # pins from the band in front of them to the strip's middle, met beside it,
 # and global routing found no M6 tracks for its east branch in 125 tiles
 # after 5 rounds (12 in run 26, whose east stores were free). The store boxes
-# stop TOP_TRUNK_BAND / 2 short of the middle on each side, and a placement
-# blockage keeps every cell out of the band over the store boxes' span
-# during global placement; crossbar_release.tcl removes it before
-# legalization, so that the trunk's buffers and repair's can stand in it.
+# stop TOP_TRUNK_BAND / 2 short of the middle on each side. A placement
+# blockage over the band stopped global placement: the placer counted its
+# 786 um2 as fixed area in every region, and the dispatch's box read 2,326%
+# utilization (GPL-0301). Cells outside the stores may still stand in it.
 set trunk_half [expr { int($::env(TOP_TRUNK_BAND) * $dbu / 2) }]
 set store_margin [expr { int(5.0 * $dbu) }]
 set store_boxes [dict create]
@@ -211,8 +211,6 @@ foreach engine $engines {
 # A store's box stops at the unit boxes in the strip: where the two overlapped,
 # the placer diverged at iteration 690 as the spine stage's box overflowed.
 set core_x0 [[$block getCoreArea] xMin]
-set band_x0 ""
-set band_x1 ""
 foreach engine $engines {
   set name [$engine getName]
   if { $name ni $::env(TOP_STORE_REGIONS) } {
@@ -229,8 +227,6 @@ foreach engine $engines {
       set x1 $unit_x0
     }
   }
-  if { $band_x0 eq "" || $x0 < $band_x0 } { set band_x0 $x0 }
-  if { $band_x1 eq "" || $x1 > $band_x1 } { set band_x1 $x1 }
   set region [odb::dbRegion_create $block ${name}_store_units]
   odb::dbBox_create $region $x0 $y0 $x1 $y1
   $region setRegionType INCLUSIVE
@@ -245,15 +241,4 @@ foreach engine $engines {
   puts [format "crossbar regions: %s store, %d cells in %.1f x %.1f um at (%.1f, %.1f)" $name $count \
     [expr { double($x1 - $x0) / $dbu }] [expr { double($y1 - $y0) / $dbu }] \
     [expr { double($x0) / $dbu }] [expr { double($y0) / $dbu }]]
-}
-
-# Block the trunk's band over the store boxes' span
-if { $band_x0 ne "" && $trunk_half > 0 } {
-  set band_y0 [expr { $strip_middle - $trunk_half }]
-  set band_y1 [expr { $strip_middle + $trunk_half }]
-  odb::dbBlockage_create $block $band_x0 $band_y0 $band_x1 $band_y1
-  odb::dbStringProperty_create $block trunk_band "$band_x0 $band_y0 $band_x1 $band_y1"
-  puts [format "crossbar regions: trunk band from (%.1f, %.1f) to (%.1f, %.1f) um blocked" \
-    [expr { double($band_x0) / $dbu }] [expr { double($band_y0) / $dbu }] \
-    [expr { double($band_x1) / $dbu }] [expr { double($band_y1) / $dbu }]]
 }

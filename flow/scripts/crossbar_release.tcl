@@ -20,25 +20,6 @@ foreach region [$block getRegions] {
 }
 puts "crossbar and unit regions: $released released"
 
-# Open the clock trunk's band (crossbar_regions.tcl)
-set band_property [odb::dbStringProperty_find $block trunk_band]
-if { $band_property ne "NULL" } {
-  set band_box [$band_property getValue]
-  set opened 0
-  foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    if { [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq $band_box } {
-      odb::dbBlockage_destroy $blockage
-      incr opened
-    }
-  }
-  if { $opened != 1 } {
-    error "crossbar release: $opened placement blockages match the trunk band $band_box, expected 1"
-  }
-  odb::dbProperty_destroy $band_property
-  puts "crossbar release: trunk band opened"
-}
-
 source $::env(PROJECT_ROOT)/flow/scripts/ingress_handshake.tcl
 
 # Let legalization reach past an engine's half height
