@@ -456,6 +456,83 @@ foreach group [lsort [dict keys $loads]] {
   lappend counts "$group [llength [dict get $loads $group]]"
 }
 
+# Hold the trunk's repeaters on the rows of their runs
+# Legalization moved the repeaters of one run to neighbouring rows (run 29:
+# 142.695, 143.235 and 143.505 um along the strip's middle), so that each
+# wide-rule net had to step one routing tile north or south on M7 beside
+# its pins, among the spines' and the AXI4-Lite slave's wires, where no two
+# M7 tracks were free: after 20 rounds global routing still read 22 tiles
+# of overflow on trunk nets and no longer fell. Each repeater is put on the
+# row nearest the point that its run gave it, on the site grid, clear of
+# fixed cells and of the repeaters already held, and made FIRM, so that a
+# run's pins share a row and its wire runs straight.
+proc trunk_row_at { x y width } {
+  set best ""
+  set best_distance ""
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if { $x < [$box xMin] || $x + $width > [$box xMax] } {
+      continue
+    }
+    set distance [expr { abs([$box yMin] - $y) }]
+    if { $best eq "" || $distance < $best_distance } {
+      set best $row
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc trunk_box_free { x0 y0 x1 y1 } {
+  foreach box $::trunk_taken {
+    lassign $box bx0 by0 bx1 by1
+    if { $x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1 } {
+      return 0
+    }
+  }
+  return 1
+}
+
+set ::trunk_taken {}
+foreach inst [$block getInsts] {
+  if { [$inst isFixed] && ![[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    lappend ::trunk_taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set held 0
+foreach inst $::clock_trunk_cells {
+  set name [$inst getName]
+  if { ![string match clock_trunk_* $name] || [string match clock_trunk_divider_* $name]
+       || [string match clock_trunk_split_* $name] } {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set row [trunk_row_at $x $y $width]
+  if { $row eq "" } {
+    error "clock trunk: no row under $name at ([microns_of $x], [microns_of $y]) um"
+  }
+  set row_box [$row getBBox]
+  set site [[$row getSite] getWidth]
+  set row_x [expr { [$row_box xMin] + round(double($x - [$row_box xMin]) / $site) * $site }]
+  set row_y [$row_box yMin]
+  set tries 0
+  while { ![trunk_box_free $row_x $row_y [expr { $row_x + $width }] [expr { $row_y + $height }]] } {
+    set row_x [expr { $row_x + $site }]
+    if { [incr tries] > 400 || $row_x + $width > [$row_box xMax] } {
+      error "clock trunk: no free place on the row at [microns_of $row_y] um for $name"
+    }
+  }
+  $inst setOrient [$row getOrient]
+  $inst setLocation $row_x $row_y
+  $inst setPlacementStatus FIRM
+  lappend ::trunk_taken [list $row_x $row_y [expr { $row_x + $width }] [expr { $row_y + $height }]]
+  incr held
+}
+puts "clock trunk: $held repeaters held on the rows of their runs"
+
 # Route the trunk wide and keep the repair off it
 # Trunk nets get double spacing, and three times the minimum width on M6 and
 # M7, except the short links of the delay chains. Twice the width broke the
