@@ -461,3 +461,33 @@ corners. Runs used 8 threads for the engine and 4 to 8 for the top, and trials 4
      - not run
      - 1.19 m of wire after legalization
      - run27_28_top.rst
+   * - 29, engine
+     - ``csum_engine``
+     - the engine rebuilt from an empty build on a new machine, then ``signoff run`` in full: SIGNOFF OPEN, 24 checks pass, bench, coverage, mutants, gatesim and record open only through the listed ``+test=small`` miss
+     - +7.2 at SS (sign-off)
+     - 0 (sign-off)
+     - +5.9 at FF (sign-off)
+     - 0
+     - 0 router violations, 0 deck violations
+     - 51,692 synthesized cells; 50.244 mW; run 26's figures exactly
+     - run29_30_top.rst
+   * - 29
+     - ``marina_csum``
+     - global routing, run 28's floorplan with the east stores' boxes 2 um short of the strip's middle (a 4 um band for the clock trunk), stopped in round 23
+     - +2.0 after placement repair; -5.1 after the tree (flow)
+     - not measured
+     - +14.5 after the tree (flow), 4,634 buffers
+     - 2,536 after 5 rounds (trunk 2,119 in 12 tiles, none on its east branch); 4,336 after 20 (trunk 3,874 in 22 tiles, others 462)
+     - not run
+     - 1.28 m of wire after legalization
+     - run29_30_top.rst
+   * - 30
+     - ``marina_csum``
+     - global routing, run 29 with the trunk's repeaters held on their runs' rows, stopped in round 18; a copy with the trunk at the default rule reached 229 after 15 rounds
+     - -4.6 after the tree (flow)
+     - not measured
+     - +14.5 after the tree (flow), 4,649 buffers
+     - 1,355 after 10 rounds (trunk in 6 tiles), 5,729 after 15 (trunk in 31 tiles)
+     - not run
+     - as run 29
+     - run29_30_top.rst

@@ -93,21 +93,25 @@ Closed:
   bad inputs, the engine through placement and scan stitching with its placed and floorplan
   checks, and `signoff run --early` at both levels, the engine's on its stitched database.
   The function checks accept only the failures that signoff/pending lists. `.ci/run` passed in
-  34 minutes on a clean clone at commit a116c7f with four threads, beside the top's placement,
-  and in 1,734 s (29 minutes) with eight threads and nothing beside it at commit 3792b11, over
-  the 20-minute aim. The mutant proofs take tens of GB, so
+  33 minutes on a clean clone at commit e838ddc with eight threads, beside the top's global
+  routing and the engine's sign-off, and in 1,734 s (29 minutes) with eight threads and nothing
+  beside it at commit 3792b11, over the 20-minute aim. The mutant proofs take tens of GB, so
   the steps run one after the other.
 
 Open (each with its figure in signoff/pending, or below):
-- The layout and sign-off of the current RTL. Run 28 (runs/run27_28_top.rst) places it with
-  the dispatch in the west column and the AXI4-Lite slave east of the west engines' input pins,
-  closes placement (+1.7 ps) and the clock tree (+5.1 ps setup, +14.7 ps hold on the flow's
-  estimate), and leaves global routing, after 15 extra rounds, with 100 of overflow on all nets
-  but the clock trunk, which reads 1,237: its wide-wire rule finds too few free tracks where the
-  east engines' stores meet at the strip's middle. Runs 26 and 27 overflowed by 74,771 and
-  109,358 after 5 rounds with the dispatch and slave at the strip's west end. Detailed routing,
-  the ECO stages and sign-off of the top have not been run on this RTL. The engine, rebuilt for
-  run 25, passes every layout, timing, power and IR check of sign-off (runs table, row 26).
+- The layout and sign-off of the current RTL. Global routing of the top does not converge,
+  because of the clock trunk's wide rule (runs/run29_30_top.rst). Runs 29 and 30 keep run 28's
+  floorplan (dispatch in the west column, AXI4-Lite slave east of the west engines' input pins)
+  and leave a 4 um band along the strip's middle free of the east stores, which cleared the
+  trunk's east branch; run 30 also holds the trunk's repeaters on their runs' rows. In both the
+  trunk's nets still found no two free M6 or M7 tracks in 6 to 33 tiles, a count that rose and
+  fell from round to round, while the other nets stayed at 275 to 680 of overflow; both runs
+  were stopped. A copy of run 30's tree routed with the trunk at the default rule fell every
+  round, to 229 after 15 rounds, all in the spine stage's area at the strip's west end. The
+  trunk needs its strip wires laid before global routing, or the default rule with its delay
+  measured. Detailed routing, the ECO stages and sign-off of the top have not been run on this
+  RTL. The engine, rebuilt from an empty build in run 29, gives run 26's sign-off figures
+  exactly and passes every check that the listed `+test=small` miss does not hold open.
 - 400G with spread contexts: the bench's sweep misses the bound at 65, 74, 75, 129 and 133
   bytes (0.946, 0.953, 0.949, 0.972 and 0.986), so `+test=small` fails and sign-off's coverage,
   mutant and gate-level checks cannot be judged on this RTL. A port has no cycle to spare at 65
