@@ -193,6 +193,11 @@ The rest is run 30's design:
      - 233 (2)
      - 229 (2), at most 4 in a tile
 
+A second copy with 30 rounds ended at 270 in 146 tiles (3 on the trunk), and on its global
+routes at SS the engines' clock pins read an arrival of 377.4 to 378.1 ps from the flow SDC's
+clock (arrival as OpenSTA reports it, source latency not separated; not compared with release
+1.0's 225.3 ps method).
+
 The overflow falls every round, and what is left lies in the strip's west end, x = 60 to 80 um,
 y = 100 to 180 um, where the spine stage sits. The router's layer table at the end reads 3,599
 of overflow, 2,952 of it on M7 (at most 5 on a vertical edge), which the congestion report does
