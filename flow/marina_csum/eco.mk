@@ -20,6 +20,19 @@ export ECO_HOLD_CELL_FAST     = 9
 export ECO_HOLD_CELL_SLOW_MIN = 25
 export ECO_HOLD_CELL_SLOW     = 35
 export ECO_HOLD_MAX_CELLS     = 8
+# The chains in front of the stream ports' buffers, beside the pins, are of
+# the library's hold buffer HB4xp67 (eco_repair.tcl). Its table at FF gives
+# at least 37 ps at a 10 ps input edge and 0.72 fF, the next cell's input
+# being 0.8 fF; at SS at least 68 ps, and up to 118 ps at a 40 ps edge and
+# 1.44 fF, 125 ps with the late derate. One does the work of about four
+# BUFx2 at FF, in 1.4 times the area and with two pins against eight. The
+# platform's list of cells kept from synthesis and repair names it, with
+# every other weak xp cell; the ECO places it by name, driving only the next
+# cell of its chain or the port buffer beside it.
+export ECO_PORT_HOLD_CELL          = HB4xp67_ASAP7_75t_R
+export ECO_PORT_HOLD_CELL_FAST     = 37
+export ECO_PORT_HOLD_CELL_SLOW_MIN = 68
+export ECO_PORT_HOLD_CELL_SLOW     = 125
 
 # Slew repair sizes the nets that it changes with the wire RC of M2, the
 # slowest of the layers that the top's short nets take

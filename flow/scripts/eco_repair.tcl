@@ -2,8 +2,9 @@
 
 # repair_design clears slew, capacitance and fanout. Each endpoint that
 # misses hold in either mode at either corner gets a chain of buffers in
-# front of its pin, as long as its worst case needs and no longer than its
-# setup slack at the slow corner allows. Only the new and changed cells are
+# front of its pin, or in front of the port buffer that drives it, as long
+# as its worst case needs and no longer than its setup slack at the slow
+# corner allows. Only the new and changed cells are
 # legalised and only the nets that they touch are routed again, globally,
 # and in detail where the database was routed in detail.
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -28,12 +29,16 @@ set least_delay [dict create fast $::env(ECO_HOLD_CELL_FAST) slow $::env(ECO_HOL
 set max_cells $::env(ECO_HOLD_MAX_CELLS)
 set need [dict create]
 set wanted [dict create]
+set amounts [dict create]
 foreach corner {fast slow} {
   foreach mode {func shift} {
     set fh [open $results/${prefix}_hold_${corner}_$mode.txt r]
     while { [gets $fh line] >= 0 } {
       lassign $line pin slack
       set amount [expr { $hold_margin - $slack }]
+      if { ![dict exists $amounts $pin $corner] || [dict get $amounts $pin $corner] < $amount } {
+        dict set amounts $pin $corner $amount
+      }
       set cells [expr { min($max_cells, int(ceil($amount / [dict get $least_delay $corner]))) }]
       if { ![dict exists $wanted $pin] || [dict get $wanted $pin] < $cells } {
         dict set wanted $pin $cells
@@ -44,19 +49,102 @@ foreach corner {fast slow} {
   }
 }
 
+# Share one chain among the registers behind an input port's buffer
+# Every stream input goes straight into the two entries of its ingress, so
+# each port bit has two hold endpoints behind one port buffer. In run 39
+# their chains stood at the registers, which sit at the strip's end of the
+# west column: 6,626 BUFx2 on the ingress inputs, and with them the column
+# read 77 to 81% of its area as cells at y = 80 to 120 and 180 to 220 um,
+# where 86% of the detailed router's 32,143 markers lay after its seventh
+# iteration. The port buffers stand there too, among the registers, while
+# the pins spread over the column's half.
+#
+# An endpoint whose pin is driven by a buffer whose input is a port gets its
+# chain in front of that buffer instead, sized for the worst of the
+# endpoints that it serves and held to the setup slack of all of them at the
+# buffer's input. The buffer moves to the port's pin, and the chain stands
+# beside it, so that the buffer drives the wire to the registers. The chain
+# is of ECO_PORT_HOLD_CELL: the stream inputs need about 66 ps of hold at FF
+# (run 40: the capture registers are clocked 68 ps after the reference
+# register of the port budget, with the late and early derates on the whole
+# tree), which took five BUFx2 a bit.
+set port_cell $::env(ECO_PORT_HOLD_CELL)
+set port_least [dict create fast $::env(ECO_PORT_HOLD_CELL_FAST) slow $::env(ECO_PORT_HOLD_CELL_SLOW_MIN)]
+set candidates [dict create]
+dict for {pin amount} $need {
+  if { [string first / $pin] < 0 } {
+    continue
+  }
+  set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins $pin]] \
+    -filter "direction == output"]
+  if { [llength $driver] != 1 } {
+    continue
+  }
+  set buffer [$driver instance]
+  if { ![string match BUFx* [get_property $buffer ref_name]] } {
+    continue
+  }
+  set input [get_pins -quiet [get_full_name $buffer]/A]
+  if { $input eq "" || [llength [get_ports -quiet -of_objects [get_nets -quiet -of_objects $input]]] == 0 } {
+    continue
+  }
+  dict lappend candidates [get_full_name $input] $pin
+}
+# Only a buffer whose every load is such an endpoint moves: one that also
+# drives logic would lengthen those paths by the wire from the pin, which
+# the setup room below does not count (run 40's trial: the rx ingress's
+# need_q and owned_q, behind the tuser buffers, missed setup by 21.5 ps).
+set grouped [dict create]
+set port_location [dict create]
+set port_buffers [dict create]
+dict for {key pins} $candidates {
+  set input [get_pins $key]
+  set buffer [$input instance]
+  set loads [get_pins -quiet -of_objects [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]] \
+    -filter "direction == input"]
+  if { [llength $loads] != [llength $pins] } {
+    continue
+  }
+  set port [get_ports -of_objects [get_nets -of_objects $input]]
+  set box [[$block findBTerm [get_full_name [lindex $port 0]]] getBBox]
+  dict set port_location $key [list [expr { ([$box xMin] + [$box xMax]) / 2 }] \
+    [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+  dict set port_buffers $key [sta::sta_to_db_inst $buffer]
+  set cells 0
+  set amount 0
+  foreach pin $pins {
+    dict for {corner amount_at} [dict get $amounts $pin] {
+      set cells [expr { max($cells, min($max_cells, int(ceil($amount_at / [dict get $port_least $corner])))) }]
+    }
+    set amount [expr { max($amount, [dict get $need $pin]) }]
+    dict unset need $pin
+  }
+  dict set wanted $key $cells
+  dict set need $key $amount
+  dict set grouped $key $pins
+}
+puts "eco: [llength [join [dict values $grouped]]] hold endpoints behind [dict size $grouped]\
+  port buffers share a chain of $port_cell in front of the buffer"
+
 # Size each chain against the setup slack at the pin
 # A port or an endpoint without setup room keeps its miss, which is listed.
 set hold_cell $::env(ECO_HOLD_CELL)
-set slow_delay $::env(ECO_HOLD_CELL_SLOW)
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set chains [dict create]
 set short 0
+set total 0
+set port_total 0
 dict for {pin amount} $need {
   set cells [dict get $wanted $pin]
   if { [string first / $pin] < 0 } {
     puts "eco: hold endpoint $pin is a port, [format %.1f $amount] ps short"
     incr short
     continue
+  }
+  if { [dict exists $grouped $pin] } {
+    set slow_delay $::env(ECO_PORT_HOLD_CELL_SLOW)
+  } else {
+    set slow_delay $::env(ECO_HOLD_CELL_SLOW)
   }
   set room [get_property [get_pins $pin] slack_max]
   if { [string is double -strict $room] && $room < 1e6 } {
@@ -72,14 +160,16 @@ dict for {pin amount} $need {
   }
   if { $cells > 0 } {
     dict set chains $pin $cells
+    if { [dict exists $grouped $pin] } {
+      incr port_total $cells
+    } else {
+      incr total $cells
+    }
   }
 }
-set total 0
-foreach cells [dict values $chains] {
-  incr total $cells
-}
-puts "eco: [dict size $need] hold endpoints under $hold_margin ps, $total $hold_cell cells\
-  in front of [dict size $chains] of them, $short left short"
+puts "eco: [expr { [dict size $need] - [dict size $grouped] + [llength [join [dict values $grouped]]] }]\
+  hold endpoints under $hold_margin ps, $total $hold_cell and $port_total $port_cell cells\
+  in [dict size $chains] chains, $short left short"
 
 # Open the incremental global route
 source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
@@ -124,6 +214,17 @@ foreach net [$block getNets] {
     lappend held $net
   }
 }
+
+# Move the port buffers that get a chain to their pins
+# The legalization below finds each a row beside its pin.
+set moved_buffers 0
+dict for {key buffer} $port_buffers {
+  if { [dict exists $chains $key] } {
+    $buffer setLocation {*}[dict get $port_location $key]
+    incr moved_buffers
+  }
+}
+puts "eco: $moved_buffers port buffers moved to their pins"
 
 # Buffer the engine inputs that see a slow edge
 # The engine's Liberty view has no slew limit on its inputs and its checks
@@ -258,17 +359,23 @@ puts [format "eco: %d drivers upsized for slew, %d pins left over their limit, %
 # seed inputs stood there, far from their pins, and their last
 # BUFx2 drove the rest of the way at up to 1,069 ps of slew at SS (setup
 # -679.3 ps at u_engine_1/seed_valid). A chain for a macro pin goes outside
-# the edge nearest the pin, as the engine-pin buffers do.
+# the edge nearest the pin, as the engine-pin buffers do. A shared chain in
+# front of a port buffer stands at the port's pin.
 dict for {pin cells} $chains {
   set inst [sta::sta_to_db_inst [[get_pins $pin] instance]]
-  if { [[$inst getMaster] isBlock] } {
+  set cell_name $hold_cell
+  if { [dict exists $port_location $pin] } {
+    lassign [dict get $port_location $pin] x y
+    set location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
+    set cell_name $port_cell
+  } elseif { [[$inst getMaster] isBlock] } {
     set location [eco_outside_pin [$inst findITerm [lindex [split $pin /] end]] $reach $dbu]
   } else {
     lassign [$inst getLocation] x y
     set location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
   }
   for { set cell 0 } { $cell < $cells } { incr cell } {
-    insert_buffer -buffer_cell $hold_cell -load_pins [get_pins $pin] -location $location \
+    insert_buffer -buffer_cell $cell_name -load_pins [get_pins $pin] -location $location \
       -buffer_name eco_hold -net_name eco_hold_net
   }
 }
@@ -284,13 +391,13 @@ foreach inst [$block getInsts] {
   if { ![dict exists $cells_before [$inst getName]] } {
     lappend added $inst
     set leaf [lindex [split [$inst getName] /] end]
-    if { [[$inst getMaster] getName] eq $hold_cell && [string match eco_hold* $leaf] } {
+    if { [[$inst getMaster] getName] in [list $hold_cell $port_cell] && [string match eco_hold* $leaf] } {
       incr inserted
     }
   }
 }
-if { $inserted != $total } {
-  error "eco: $inserted hold cells inserted, $total planned"
+if { $inserted != $total + $port_total } {
+  error "eco: $inserted hold cells inserted, [expr { $total + $port_total }] planned"
 }
 
 # Legalise the new and changed cells only

@@ -185,7 +185,7 @@ puts "fastroute_top: the die's margin beside the engines' outer edges closed in 
 # Route the clock trunk first, on its own
 # Routed with every other net, the trunk's nets left M6 and M7 wherever the
 # strip was full: in run 37 clock_trunk_strip_2_out ran 221 um on M4 and
-# 110 um on M2 and M3, and clock_trunk_column_1_out 128 um on M2 to M5. Each
+# 110 um on M2 and M3, and clock_trunk_column_1_out 152 um on M2 to M5. Each
 # 140 um run then took 74 to 116 ps at FF, the engines' pins were reached at
 # 422 to 453 ps at SS, and the chains of cells that balance the west column
 # against that wire left it 180 ps early at FF. Routed alone, the trunk keeps
