@@ -113,6 +113,13 @@ orfs_routing = $(call orfs,$(1),$(2),DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/rou
 # top's routing waits on the engine's stage, which a shared bound would run
 # again.
 DETAIL_ROUTE_SCRIPTS = $(FLOW_SCRIPTS)/detail_route.tcl
+# The top's router first routes again the nets whose wire reaches a pin away
+# from its access points (detail_route_top.tcl), so that it can resume
+ROUTE_SCRIPT_csum_engine = $(FLOW_SCRIPTS)/detail_route.tcl
+ROUTE_SCRIPTS_csum_engine = $(DETAIL_ROUTE_SCRIPTS)
+ROUTE_SCRIPT_marina_csum = $(FLOW_SCRIPTS)/detail_route_top.tcl
+ROUTE_SCRIPTS_marina_csum = $(DETAIL_ROUTE_SCRIPTS) $(FLOW_SCRIPTS)/detail_route_top.tcl \
+	$(FLOW_SCRIPTS)/pin_window.tcl $(FLOW_SCRIPTS)/eco_trunk.tcl
 ENGINE_ROUTE_END_ITERATION ?= 64
 # Run 17t's top reached 67 markers in 12 iterations, and each later one took
 # 16 to 20 minutes for a few markers. The top's ECO stage routes the nets of
@@ -121,9 +128,9 @@ TOP_ROUTE_END_ITERATION ?= 16
 
 # detail_route DESIGN END-ITERATION [VARIABLE=VALUE ...]
 define detail_route
-key=$$( { cat $(call stamp,$(1),grt); sha256sum $(PROJECT_ROOT)/flow/$(1)/routing.mk $(DETAIL_ROUTE_SCRIPTS) | cut -d' ' -f1; } \
+key=$$( { cat $(call stamp,$(1),grt); sha256sum $(PROJECT_ROOT)/flow/$(1)/routing.mk $(ROUTE_SCRIPTS_$(1)) | cut -d' ' -f1; } \
 	  | sha256sum | cut -c1-16 ); \
-	$(call orfs_routing,$(1),run,RUN_SCRIPT=$(FLOW_SCRIPTS)/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route \
+	$(call orfs_routing,$(1),run,RUN_SCRIPT=$(ROUTE_SCRIPT_$(1)) RUN_LOG_NAME_STEM=5_2_route \
 	  DETAILED_ROUTE_KEY=$$key DETAILED_ROUTE_END_ITERATION=$(2) $(3))
 endef
 
@@ -281,7 +288,7 @@ TOP_TIMING_ECO_INPUTS = $(PROJECT_ROOT)/flow/marina_csum/eco.mk \
 TOP_GRT_INPUTS = $(PROJECT_ROOT)/flow/marina_csum/route.mk $(FLOW_SCRIPTS)/fastroute_top.tcl \
 	$(FLOW_SCRIPTS)/fastroute_top_post.tcl \
 	$(TOP_TIMING_ECO_INPUTS)
-TOP_ROUTE_INPUTS = $(PROJECT_ROOT)/flow/marina_csum/routing.mk $(DETAIL_ROUTE_SCRIPTS)
+TOP_ROUTE_INPUTS = $(PROJECT_ROOT)/flow/marina_csum/routing.mk $(ROUTE_SCRIPTS_marina_csum)
 TOP_FINISH_INPUTS = $(PROJECT_ROOT)/flow/marina_csum/route.mk \
 	$(PROJECT_ROOT)/flow/marina_csum/routing.mk \
 	$(FLOW_SCRIPTS)/final_pre.tcl
@@ -360,7 +367,8 @@ top-route: top-grt | engine-route
 # cells and the routing stays. Otherwise the ECO's detailed routing also
 # routes the nets of the router's last markers again.
 TOP_ECO_INPUTS = $(FLOW_SCRIPTS)/eco_apply.tcl $(FLOW_SCRIPTS)/eco_extract.tcl \
-	$(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/eco_trunk.tcl $(TOP_TIMING_ECO_INPUTS)
+	$(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/eco_trunk.tcl $(FLOW_SCRIPTS)/pin_window.tcl \
+	$(TOP_TIMING_ECO_INPUTS)
 TOP_RESULTS = $(call results,marina_csum)
 TOP_ROUTE_MARKERS = $(FLOW_BUILD)/marina_csum/reports/asap7/marina_csum/base/5_route_drc.rpt
 TOP_ROUTED_ECO = ECO_PARASITICS=5_4_eco_routed.spef ECO_DATABASE=5_route_routed.odb \
@@ -391,7 +399,7 @@ top-eco: top-route engine-abstract
 # whenever the ECO stage has run again, so that this stage always starts
 # from it.
 TOP_LAST_INPUTS = $(FLOW_SCRIPTS)/eco_last.tcl $(FLOW_SCRIPTS)/eco_route.tcl \
-	$(FLOW_SCRIPTS)/eco_trunk.tcl $(FLOW_SCRIPTS)/eco_extract.tcl
+	$(FLOW_SCRIPTS)/eco_trunk.tcl $(FLOW_SCRIPTS)/pin_window.tcl $(FLOW_SCRIPTS)/eco_extract.tcl
 TOP_ECO_MARKERS = $(FLOW_BUILD)/marina_csum/reports/asap7/marina_csum/base/5_4_eco_drc.rpt
 top-eco-last: top-eco engine-abstract
 	$(call stage,marina_csum,last,$(TOP_LAST_INPUTS),eco,$(TOP_RESULTS)/5_route.odb,\
