@@ -93,8 +93,9 @@ Closed:
   bad inputs, the engine through placement and scan stitching with its placed and floorplan
   checks, and `signoff run --early` at both levels, the engine's on its stitched database.
   The function checks accept only the failures that signoff/pending lists. `.ci/run` passed in
-  2,056 s (34 minutes) on a clean clone at commit d8ac1ab with eight threads and nothing beside
-  it, in 1,842 s at commit 1c871b1 with six threads, beside the top's global routing and its
+  2,173 s (36 minutes) on a clean clone at commit 33784ce with eight threads at low priority,
+  beside the top's detailed routing on 14, in 2,056 s (34 minutes) at commit d8ac1ab with eight
+  threads and nothing beside it, in 1,842 s at commit 1c871b1 with six threads, beside the top's global routing and its
   ECO, in 31 minutes at commit 53dd9ae with seven threads, beside the top's clock tree
   and global routing, in 37 minutes at commit b845300 with six threads beside the top's global
   routing and its ECO, and in 1,734 s (29 minutes) with eight threads and nothing beside it at
@@ -102,33 +103,31 @@ Closed:
   the steps run one after the other.
 
 Open (each with its figure in signoff/pending, or below):
-- The layout and sign-off of the current RTL. Run 39 (commit 1c871b1, runs/run35_39_top.rst) is
-  the first top of this RTL whose global routes and timing ECO leave a database fit for detailed
-  routing: zero overflow after 20 rounds, and after the ECO setup -31.3 ps at SS on six
-  endpoints (the port-1 spine into the east engines' `in_last` and `in_first`, two AXI4-Lite
-  handshake registers), hold -1.5 ps at FF on four, and 7 pins over their slew limit, all on
-  the global routes. Three changes got it there. The clock trunk is routed first, on its own,
-  with its long nets on M6 and M7, and kept while the rest is routed: routed with the rest it had left those layers
-  in the strip, and the west column ran 180 ps ahead of the strip at FF (14,089 hold buffers
-  planned in run 37, 2,937 in run 39). The cells that placement left in the channel between the
-  south engines on nets of the AXI4-Lite ports move beside those ports, and the 1.08 um margin
-  beside the engines' outer edges, which holds no row, is closed to routing: 35 nets had run
-  there for about 260 um with no repeater (runs 34 and 35). And the ECO's hold chains for engine
-  pins stand outside the engine, not at its origin. The trunk reaches the engine clock pins at
-  265 ps at SS on the global routes (about 252 ps without the derate, against the plan's 240 ps),
-  and the roots' mean arrivals lie within 50 ps of one another; these are estimates, since
-  `check-clock-tree` has not run on this RTL. Detailed routing of run 39 was stopped after
-  five iterations with 43,010 markers (120,234 after the first; run 20t had 3,928 after its
-  fifth), and resumes from its snapshot; where the markers lie has not been mapped. The ECO
-  stages on the routed top, finish and sign-off have not been run on this RTL. The trunk's wide
-  rule, dropped in runs 26 to 30 for want of tracks in the strip, has not been tried with the
-  trunk routed first.
-  The port registers that take `rst_n` straight from its pin, up to 480 um away, pass on run
-  39's global routes by 17.6 ps at worst (the east reorder buffers' `out_valid`) and by 49.5 ps
-  into the ingress, which missed by 80 to 126 ps on run 35's global routes. Of the 7
-  slew pins, 3 are `scan_en` tree nets that run 220 um on M2 to an engine's scan enable. The
-  engine, rebuilt from an empty build in run 29, gives run 26's sign-off figures exactly and
-  passes every check that the listed `+test=small` miss does not hold open.
+- The layout and sign-off of the current RTL. Run 39 (commit 1c871b1, runs/run35_39_top.rst)
+  was the first top of this RTL whose global routes and timing ECO left a database fit for
+  detailed routing: the clock trunk is routed first, on its own, on M6 and M7; the AXI4-Lite
+  port cells that placement left in the channel between the south engines move beside their
+  ports, and the 1.08 um margin beside the engines' outer edges is closed to routing; the ECO's
+  hold chains for engine pins stand outside the engine. Its detailed routing stalled: resumed
+  after five iterations, it stopped on DRT-1231, and a copy that first routed again the nets on
+  a pin away from its access points kept 44,703 markers after seven iterations and as many two
+  later, 86% of them in the west column, at the strip ends of the two ingress ports, where cells
+  covered 77 to 81% of the area and 6,626 BUFx2 hold cells stood on the stream inputs
+  (runs/run40_top.rst). Run 40 (commit 33784ce) repairs only setup in the tree stage, gives each
+  stream input one chain of the library's hold buffer HB4xp67 at its pin, in front of its port
+  buffer, which moves there (1,283 BUFx2 and 2,345 HB4xp67 in all), and lets the top's router
+  resume. Its global routes have zero overflow after 15 rounds; after the ECO on them setup reads
+  -8.1 ps at SS on three east-engine inputs, and hold -52.9 ps at FF on 85 endpoints in the
+  AXI4-Lite slave, whose setup slack allowed fewer cells than the ECO asked, and 10 pins are
+  over their slew limit. The densest bins of the west column fell to 67 to 72%, and the router's
+  first iteration left 87,494 markers (run 39: 120,234), 14,481 of the 51,076 in its report in
+  the west column. Detailed routing of run 40 is under way; the ECO stages on the routed top,
+  finish and sign-off have not been run on this RTL. The trunk reaches the engine clock pins at
+  265 ps at SS on run 39's global routes (about 252 ps without the derate, against the plan's
+  240 ps); `check-clock-tree` has not run on this RTL, and the trunk's wide rule has not been
+  tried with the trunk routed first. The engine, rebuilt from an empty build in run 29, gives
+  run 26's sign-off figures exactly and passes every check that the listed `+test=small` miss
+  does not hold open.
 - 400G with spread contexts: the ports fall short of the bound at 65 to 79 and 129 to 134
   bytes. The bench's sweep misses it at 65, 74, 75, 129 and 133 bytes (0.946, 0.953, 0.949,
   0.972 and 0.986), so `+test=small` fails and sign-off's coverage, mutant and gate-level
