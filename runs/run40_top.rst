@@ -145,6 +145,11 @@ tree stage's repair, with its own delays, had fixed them in run 39. The worst,
 ``u_lite_regs/rdata_q[31]/SI`` at -131.8 ps, had a chain of 14 BUFx2 from that repair. They are
 left to the routed ECO.
 
+``runs/run40_grt.png`` shows the grt stage's database after the ECO, drawn by
+``flow/scripts/picture_cells.tcl`` and ``flow/scripts/picture.py`` as ``make pictures`` does, on
+``5_1_grt.odb``: the stream ports' chains and buffers form the dark band along the die's west
+edge, beside the pins.
+
 The top's router (commit 33784ce)
 ---------------------------------
 
@@ -164,4 +169,37 @@ A copy of the router on the trial's database (the third row, identical to the gr
 
 Its report lists 51,076: 34,556 in the strip, 14,481 in the west column (3,543 and 3,312 in the
 bins at y = 80 and 100 um) and 2,037 in the east column. ``make top-route`` then started on the
-grt stage's database at 14 threads.
+grt stage's database at 14 threads (peak 14.9 GB), and gave the same first iteration:
+
+.. code-block:: text
+
+   iteration  0       1       2       3       4       5       6
+   markers    87,494  41,957  38,873  17,135  13,425  12,211  11,455
+   minutes    25.4    20.6    15.4    21.8    17.7    17.0    16.4
+
+   run 39     120,234 71,174  68,594  46,790  43,010
+   run 20t    34,403  12,211  10,980  4,804   3,928   3,138   2,708
+
+The run was stopped 2 minutes into iteration 7, so that the session could end between runs. Its
+seven snapshots stay in the build folder, and ``make top-route`` with the same global routes and
+routing settings resumes from the newest (``detail_route_top.tcl``). The markers fell by 6 to 9%
+an iteration after the fourth; where they lie now is not mapped, since the router writes its
+report only when it ends.
+
+Two trials at placement, for the density at the column's ingress ends
+-----------------------------------------------------------------------
+
+Both ran in a scratch worktree from run 31's floorplan inputs, one thread, beside the router, and
+neither is in the flow:
+
+- Partial placement blockages of at most 45% over the column at y = 70 to 125 and 165 to 220
+  um (``create_blockage -max_density``) stopped global placement: with the unit regions, the
+  placer counted the blockages' 1,213.8 um2 as fixed area in every region, and the spine
+  region read 111.9% (GPL-0301).
+- Padding of 2 sites a side on the 8,437 ingress cells, set by ``set_placement_padding
+  -instances`` before ``global_placement``: the placed cells at y = 80, 100 and 180 um covered
+  59%, 64% and 63% of the column, against 57%, 62% and 62% in run 31's placement, so the
+  padding did not spread them.
+
+At placement those bins stand at the placer's target density of 0.60; the ECO's cells take them
+to about 70%.

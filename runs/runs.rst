@@ -583,12 +583,12 @@ corners. Runs used 8 threads for the engine and 4 to 8 for the top, and trials 4
      - run35_39_top.rst
    * - 40
      - ``marina_csum``
-     - from the clock-tree preparation, setup repair only in the tree stage, the stream ports' hold chains of HB4xp67 at their pins; the grt stage and its ECO finished; detailed routing started (run 39's, resumed, had stopped on DRT-1231, and a copy of it kept 44,703 markers after seven iterations, 86% in the west column)
+     - from the clock-tree preparation, setup repair only in the tree stage, the stream ports' hold chains of HB4xp67 at their pins; the grt stage and its ECO finished; detailed routing stopped in its eighth iteration (run 39's, resumed, had stopped on DRT-1231, and a copy of it kept 44,703 markers after seven iterations, 86% in the west column)
      - +5.96 after the tree (flow); +5.5 after the setup swaps (-93.5 before), -8.1 after the ECO on the global routes, 3 endpoints, 10 slew pins
      - not measured
      - -172.4 after the tree (flow, no hold repair); -131.8 at FF before the ECO (3,250 endpoints under 8 ps, 1,283 BUFx2 and 2,345 HB4xp67); -52.9 after, 85 endpoints in ``u_lite_regs`` left short
      - 0 after 15 rounds
-     - 87,494 router markers after the first iteration (a copy of the router on the same database)
+     - 11,455 router markers after the seventh iteration (87,494 after the first); stopped in the eighth
      - 5,848 cells added by the ECO
      - run40_top.rst
    * - 31, trial

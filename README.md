@@ -119,10 +119,12 @@ Open (each with its figure in signoff/pending, or below):
   resume. Its global routes have zero overflow after 15 rounds; after the ECO on them setup reads
   -8.1 ps at SS on three east-engine inputs, and hold -52.9 ps at FF on 85 endpoints in the
   AXI4-Lite slave, whose setup slack allowed fewer cells than the ECO asked, and 10 pins are
-  over their slew limit. The densest bins of the west column fell to 67 to 72%, and the router's
-  first iteration left 87,494 markers (run 39: 120,234), 14,481 of the 51,076 in its report in
-  the west column. Detailed routing of run 40 is under way; the ECO stages on the routed top,
-  finish and sign-off have not been run on this RTL. The trunk reaches the engine clock pins at
+  over their slew limit. The densest bins of the west column fell to 67 to 72%. Run 40's router
+  left 87,494 markers after its first iteration (run 39: 120,234) and 11,455 after its seventh
+  (run 39: 43,010 after its fifth; run 20t: 2,708 after its seventh), falling 6 to 9% an
+  iteration at the end; it was stopped in its eighth and resumes from its snapshot. The 85
+  AXI4-Lite hold misses are left to the routed ECO. The ECO stages on the routed top, finish
+  and sign-off have not been run on this RTL. The trunk reaches the engine clock pins at
   265 ps at SS on run 39's global routes (about 252 ps without the derate, against the plan's
   240 ps); `check-clock-tree` has not run on this RTL, and the trunk's wide rule has not been
   tried with the trunk routed first. The engine, rebuilt from an empty build in run 29, gives
