@@ -182,7 +182,9 @@ grt stage's database at 14 threads (peak 14.9 GB), and gave the same first itera
 
 The run was stopped 2 minutes into iteration 7, so that the session could end between runs. Its
 seven snapshots stay in the build folder, and ``make top-route`` with the same global routes and
-routing settings resumes from the newest (``detail_route_top.tcl``). The markers fell by 6 to 9%
+routing settings resumes from the newest (``detail_route_top.tcl``). That resume has not run yet: in the flow the
+new step has run only at the fresh start, where it found no net to route again, and the same
+steps ran from a snapshot only in the copies outside the flow above. The markers fell by 6 to 9%
 an iteration after the fourth; where they lie now is not mapped, since the router writes its
 report only when it ends.
 
