@@ -78,13 +78,17 @@ export CLOCK_LEAF_REACH = 40
 export PRE_CTS_TCL     = $(PROJECT_ROOT)/flow/scripts/cts_pre.tcl
 export POST_CTS_TCL    = $(PROJECT_ROOT)/flow/scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# Repair setup only after the tree; the timing ECO on the global routes
-# repairs hold. The tree's hold repair put its buffers at the registers: in
-# run 39 it made 4,860 BUFx2 cells, 3,833 of them in the west column, most
-# of them in front of the ingress registers at the column's strip end. The
-# ECO puts the chains of a port's registers in front of the port's buffer,
-# beside its pin (eco_repair.tcl).
-export CTS_REPAIR_SETUP_ONLY = 1
+# Repair after the tree, but for the stream inputs' hold, which the timing
+# ECO on the global routes repairs. The tree's hold repair puts its buffers
+# at the registers: in run 39 it made 4,860 BUFx2 cells, 3,833 of them in
+# the west column, most of them in front of the ingress registers at the
+# column's strip end. The ECO puts the chains of a port's registers in front
+# of the port's buffer, beside its pin (eco_repair.tcl). With no hold repair
+# here (run 40), the ECO left 85 endpoints of the AXI4-Lite slave short of
+# hold, whose setup slack allowed fewer cells than its estimate of a cell's
+# delay at SS asked; run 39's repair here, with its own delays, had fixed
+# them.
+export CTS_HOLD_KEEP_PORTS = tx_axis_t* rx_axis_t*
 
 export FLOW_SDC        = $(PROJECT_ROOT)/flow/constraints/marina_csum_flow.sdc
 

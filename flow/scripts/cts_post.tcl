@@ -192,10 +192,45 @@ report_clock_latency -include_internal_latency
 # Every stitched shift path from QN to SI needs one or two at the fast corner,
 # which took the top past the default 20%. CTS_REPAIR_SETUP_ONLY leaves hold
 # to sign-off's report, for a first pass whose tree is not balanced yet.
+# CTS_HOLD_KEEP_PORTS names input ports whose paths this repair leaves to
+# the timing ECO: their nets, and the outputs of the port buffers that they
+# drive, are held while it runs and released after it.
+set kept_nets {}
+if { [info exists ::env(CTS_HOLD_KEEP_PORTS)] } {
+  foreach pattern $::env(CTS_HOLD_KEEP_PORTS) {
+    foreach bterm [$block getBTerms] {
+      if { [$bterm getIoType] ne "INPUT" || ![string match $pattern [$bterm getName]] } {
+        continue
+      }
+      set net [$bterm getNet]
+      if { $net == "NULL" } {
+        continue
+      }
+      lappend kept_nets $net
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if { [$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] } {
+          set out [[$inst findITerm Y] getNet]
+          if { $out != "NULL" } {
+            lappend kept_nets $out
+          }
+        }
+      }
+    }
+  }
+  set kept_nets [lsort -unique $kept_nets]
+  foreach net $kept_nets {
+    $net setDoNotTouch 1
+  }
+  puts "clock tree: [llength $kept_nets] nets of the ports in CTS_HOLD_KEEP_PORTS held during repair"
+}
 if { [info exists ::env(CTS_REPAIR_SETUP_ONLY)] && $::env(CTS_REPAIR_SETUP_ONLY) } {
   repair_timing_helper -setup
 } else {
   repair_timing_helper -max_buffer_percent 40
+}
+foreach net $kept_nets {
+  $net setDoNotTouch 0
 }
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
