@@ -10,6 +10,10 @@
 # u_crossbar/g_engine[0].g_entry[0].entry_q[634]$_DFF_P_/SE. A copy of it
 # that first routed the 1,573 such nets again ran on. On a database that
 # has global routes only, no net has a wire and nothing changes.
+#
+# The router writes its markers after each iteration as well
+# (5_route_drc.rpt-N.rpt), so that a run that converges slowly can be
+# mapped while it runs: run 40's report existed only at the end.
 
 source $::env(PROJECT_ROOT)/flow/scripts/eco_trunk.tcl
 source $::env(PROJECT_ROOT)/flow/scripts/pin_window.tcl
@@ -26,7 +30,7 @@ proc detailed_route { args } {
   }
   puts "detail_route: [dict size $nets] nets whose wire reaches their pin's M2 shape outside\
     the windows of its access points routed again"
-  detailed_route_shared {*}$args
+  detailed_route_shared {*}$args -drc_report_iter_step 1
 }
 
 source $::env(PROJECT_ROOT)/flow/scripts/detail_route.tcl
