@@ -99,6 +99,55 @@ proc eco_endpoints { delay slack_max } {
   return $rows
 }
 
+# SLVT swaps on the worst path to each endpoint under a margin
+# Each round takes the worst path to every endpoint under the margin at the
+# slow corner in mode func, and makes each logic cell on it the SLVT cell of
+# the same size, until no endpoint misses or no cell is left to swap. The
+# flavours share their footprint and pins, so the routing stays. Cells whose
+# leaf name matches keep are left as they are. Returns the swaps as
+# {instance master} pairs.
+proc eco_swap_setup { margin rounds { keep {} } } {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set swaps {}
+  set swapped [dict create]
+  for { set round 1 } { $round <= $rounds } { incr round } {
+    set rows [eco_endpoints max $margin]
+    if { ![llength $rows] } {
+      break
+    }
+    set count 0
+    foreach row $rows {
+      foreach name [lindex $row 2] {
+        set inst [$block findInst $name]
+        if { [dict exists $swapped $name]
+             || ($keep ne "" && [string match $keep [lindex [split $name /] end]]) } {
+          continue
+        }
+        set master [[$inst getMaster] getName]
+        if { [regexp {^(SDF|DFF|ICG|DHL|DLL|ASYNC)} $master]
+             || ![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} faster] } {
+          continue
+        }
+        set faster_master [$db findMaster $faster]
+        if { $faster_master eq "NULL" } {
+          error "eco: no master $faster for [$inst getName]"
+        }
+        $inst swapMaster $faster_master
+        dict set swapped [$inst getName] $faster
+        lappend swaps [list [$inst getName] $faster]
+        incr count
+      }
+    }
+    puts "eco: round $round, [llength $rows] endpoints under $margin ps, $count cells swapped,\
+      [eco_summary max]"
+    if { $count == 0 } {
+      break
+    }
+  }
+  return $swaps
+}
+
 # Worst slack and failing endpoints of one delay type
 proc eco_summary { delay } {
   set worst [sta::time_sta_ui [sta::worst_slack_cmd $delay]]

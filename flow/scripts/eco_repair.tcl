@@ -497,6 +497,26 @@ foreach net [dict values $reroute] {
 puts [format "eco: %d nets routed globally, %.1f min" [dict size $reroute] \
   [expr { ([clock seconds] - $started) / 60.0 }]]
 
+# Swap the paths that the repair slowed
+# The chains, the engine-pin buffers and the slew repair lengthen paths that
+# the swaps above had met. In run 41's first grt stage u_engine_2/in_first
+# read -18.0 ps before them and -61.5 ps after, through two LVT wire
+# buffers and an RVT engine-pin buffer. Timed on the new global routes, each
+# path under the margin is given SLVT swaps again, which keep the placement
+# and the routes. The hold chains keep their cells.
+if { !$detailed } {
+  source $::env(SET_RC_TCL)
+  estimate_parasitics -global_routing
+  set late_swaps [eco_swap_setup $setup_margin $::env(ECO_SETUP_ROUNDS) eco_hold*]
+  set fh [open $results/${prefix}_repair_swaps.txt w]
+  foreach swap $late_swaps {
+    puts $fh $swap
+  }
+  close $fh
+  puts "eco: setup at SS in mode func after [llength $late_swaps] more swaps on the new routes,\
+    [eco_summary max]"
+}
+
 # Route in detail and fill
 # A database from global routing goes on to detailed routing in the flow.
 # eco_route.tcl holds the clock trunk while the router works.
