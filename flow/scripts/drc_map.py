@@ -32,6 +32,8 @@ def parse(path):
             if text.startswith("srcs:"):
                 current["srcs"] = text.split(":", 1)[1].split()
                 continue
+            if text.startswith("comment:") or "cost:" in text:
+                continue
             match = BBOX.match(text)
             if match:
                 x1, y1, x2, y2 = (float(v) for v in match.group(1, 2, 3, 4))
