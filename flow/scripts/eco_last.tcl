@@ -22,6 +22,13 @@
 # pin and the passing wire in the same spot through every iteration; the
 # cell has to move for either net to take another path.
 #
+# Setup: each wire slower than 30 ps at SS on the worst path to an endpoint
+# that misses setup gets a BUFx12f of SLVT halfway along, driving that
+# path's load alone. On run 41's global routes the east engines' in_first
+# missed by 29.1 ps, 75.3 ps of it on one 31.3 fF wire from
+# u_crossbar/wire16131, which reached its load at 226 ps of slew, below the
+# slew limit that the repair works to.
+#
 # The new and moved cells' nets and the shorts' nets are routed again,
 # globally and in detail, with the clock trunk held (eco_route.tcl).
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -161,8 +168,56 @@ foreach name $slew_pins {
   set to [[sta::sta_to_db_inst [$pin instance]] getBBox]
   set x [expr { ([$from xMin] + [$from xMax] + [$to xMin] + [$to xMax]) / 4.0 / $dbu }]
   set y [expr { ([$from yMin] + [$from yMax] + [$to yMin] + [$to yMax]) / 4.0 / $dbu }]
-  lappend repeaters [list $name [get_full_name $driver] $x $y]
+  lappend repeaters [list $name [get_full_name $driver] $x $y $::env(ECO_ENGINE_PIN_CELL)]
 }
+
+# Split the slow wires of the paths that miss setup
+set wire_delay 30
+set wire_cell BUFx12f_ASAP7_75t_SL
+set split_loads {}
+# Read the paths out before any other query, which would free them
+set split_paths {}
+foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 \
+                    -endpoint_path_count 1] {
+  lappend split_paths [list [sta::time_sta_ui [$path_end slack]] \
+    [lmap pin [[$path_end path] pins] {
+      if { [$pin is_top_level_port] } { continue }
+      get_full_name $pin
+    }]]
+}
+foreach split_path $split_paths {
+  lassign $split_path slack names
+  set pins [lmap name $names { get_pins $name }]
+  for { set i 0 } { $i < [llength $pins] - 1 } { incr i } {
+    set load [lindex $pins $i]
+    set driver [lindex $pins [expr { $i + 1 }]]
+    if { [$load is_driver] || ![$driver is_driver] } {
+      continue
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $load]]
+    if { $net ne [sta::sta_to_db_net [get_nets -of_objects $driver]] } {
+      continue
+    }
+    set delay [expr { max([get_property $load arrival_max_rise], [get_property $load arrival_max_fall])
+                      - max([get_property $driver arrival_max_rise], [get_property $driver arrival_max_fall]) }]
+    set name [get_full_name $load]
+    if { $delay <= $wire_delay || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"
+         || [lsearch -exact $split_loads $name] >= 0 || [lsearch -exact $slew_pins $name] >= 0 } {
+      continue
+    }
+    lappend split_loads $name
+    set from [[sta::sta_to_db_inst [$driver instance]] findITerm [$driver port_name]]
+    set to [[sta::sta_to_db_inst [$load instance]] findITerm [$load port_name]]
+    set from [$from getBBox]
+    set to [$to getBBox]
+    set x [expr { ([$from xMin] + [$from xMax] + [$to xMin] + [$to xMax]) / 4.0 / $dbu }]
+    set y [expr { ([$from yMin] + [$from yMax] + [$to yMin] + [$to yMax]) / 4.0 / $dbu }]
+    lappend repeaters [list $name [get_full_name $driver] $x $y $wire_cell]
+    puts [format "eco: wire from %s to %s, %.1f ps at SS on a path at %.1f ps" [get_full_name $driver] \
+      $name $delay $slack]
+  }
+}
+puts "eco: [llength $split_loads] slow wires on paths that miss setup get a buffer halfway"
 
 if { [dict size $moves] > 0 || [llength $repeaters] > 0 } {
   remove_fillers
@@ -176,11 +231,11 @@ if { [dict size $moves] > 0 || [llength $repeaters] > 0 } {
     dict set before [$inst getName] 1
   }
   foreach repeater $repeaters {
-    lassign $repeater name driver x y
+    lassign $repeater name driver x y cell
     set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $name]]]
     set untouch [$net isDoNotTouch]
     $net setDoNotTouch 0
-    insert_buffer -buffer_cell $::env(ECO_ENGINE_PIN_CELL) -load_pins [get_pins $name] \
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $name] \
       -location [list $x $y] -buffer_name eco_slew -net_name eco_slew_net
     if { $untouch } {
       $net setDoNotTouch 1
@@ -194,7 +249,7 @@ if { [dict size $moves] > 0 || [llength $repeaters] > 0 } {
     }
   }
   if { [llength $added] != [llength $repeaters] } {
-    error "eco: [llength $added] cells added for [llength $repeaters] slew pins"
+    error "eco: [llength $added] cells added for [llength $repeaters] slew pins and slow wires"
   }
 
   # One row up for the cells under the shorts, then legalised with every
@@ -263,7 +318,7 @@ if { [dict size $moves] > 0 || [llength $repeaters] > 0 } {
     puts "eco: WARNING the router left $violations violations in $report"
   }
 } else {
-  puts "eco: no short to move a cell for and no slew pin to buffer"
+  puts "eco: no short to move a cell for and no slew pin or slow wire to buffer"
 }
 if { $left > 0 } {
   puts "eco: $left markers left as they were"
