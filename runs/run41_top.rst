@@ -1,0 +1,135 @@
+Run 41: both levels rebuilt on a new build machine, and the top's hold and setup repair before routing
+======================================================================================================
+
+Run 41 rebuilds both levels from an empty build on a new build machine, with the RTL of commit
+6f6086d (the top of the current RTL, the engine unchanged since release 1.0). The engine ran at
+8 threads from synthesis to its abstract. The top ran at 6 threads from synthesis to global
+routing, beside the engine's router, and its detailed routing at 14.
+
+Engine
+------
+
+The engine's detailed routing ended with 0 violations, and ``make signoff-csum_engine`` read
+SIGNOFF OPEN with 24 checks passed. Bench, coverage, mutants, gatesim and record are open only
+through the listed miss of ``+test=small``. The figures equal run 26's:
+
+.. code-block:: text
+
+   wire_length_um=5.0776e+05 power_mw=50.244 setup_slack_ns=0.007182 hold_slack_ns=0.005855
+   synth_cells=51692 die_area_um2=28466 cell_area_um2=7859.7 timed_endpoints=50918
+
+Hold repair in the tree stage, but for the stream inputs (commit 8d9fe4e)
+---------------------------------------------------------------------------
+
+Run 40 repaired only setup in the tree stage, and the ECO on the global routes left 85 hold
+endpoints of the AXI4-Lite slave short, since its estimate of a cell's delay at SS allowed too
+few cells for their setup room. The tree stage now repairs hold as well, while the nets of the
+``tx_axis_t*`` and ``rx_axis_t*`` ports and of the port buffers that they drive are held
+(``CTS_HOLD_KEEP_PORTS``), so that the ECO still puts the stream inputs' chains at the pins:
+
+.. code-block:: text
+
+   clock tree: 2788 nets of the ports in CTS_HOLD_KEEP_PORTS held during repair
+   [INFO RSZ-0046] Found 4649 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 817 hold buffers.
+
+Run 39's repair in the same stage, with nothing held, had inserted 4,860. Global routing then
+reached zero overflow (1,630,905 um, 13 minutes), and the ECO on the global routes gave:
+
+.. code-block:: text
+
+   eco: setup at SS in mode func after 398 swaps, worst 8.6 ps, 0 endpoints failing
+   eco: 2736 hold endpoints behind 1368 port buffers share a chain of HB4xp67_ASAP7_75t_R in front of the buffer
+   eco: 2817 hold endpoints under 8 ps, 173 BUFx2_ASAP7_75t_R and 2291 HB4xp67_ASAP7_75t_R cells in 1447 chains, 3 left short
+   eco: 381 engine inputs over 200 ps at SS buffered beside their pins
+   eco: 4642 cells added, 6082 changed or added in all, 3.1 min
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the ECO on the global routes
+     - Run 40
+     - Run 41, first grt stage
+     - Run 41, second grt stage (commit 951d036)
+   * - Setup at SS, func
+     - -8.1 ps, 3 endpoints
+     - -61.5 ps, 6 endpoints
+     - -29.1 ps, 2 endpoints
+   * - Hold at FF, func / shift
+     - -52.9 ps, 85 / 86 endpoints
+     - -6.6 ps, 5 / 8 endpoints
+     - -6.6 ps, 5 / 8 endpoints
+   * - Pins over their slew limit
+     - 10
+     - 8
+     - 8
+   * - Hold cells planned by the ECO
+     - 1,283 BUFx2, 2,345 HB4xp67
+     - 173 BUFx2, 2,291 HB4xp67
+     - the same
+
+The ECO left three endpoints short for their setup room (the two ingresses' ``in_frame_q`` and
+``u_lite_regs/counter_view_q[30]``). Which endpoints make up the 5 and 8 hold misses of the
+reports was not read.
+
+SLVT swaps after the ECO's cells (commit 951d036)
+---------------------------------------------------
+
+The ECO's swaps are chosen before its chains, engine-pin buffers and slew repair, and nothing
+timed the paths again after them. The first grt stage left ``u_engine_2/in_first`` at -61.5 ps,
+where the same database with the swaps and without the ECO's cells read -18.0 ps. The engine pin
+had been driven by a NAND2x2 over 32.1 fF at 222.6 ps of slew, over the ECO's 200 ps, and got two
+LVT wire buffers from the slew repair and an RVT engine-pin buffer, 68 ps more in all. The ECO
+now times the new global routes after its changes and gives each path under the margin SLVT
+swaps again (``eco_swap_setup`` in eco_common.tcl), leaving the hold chains alone:
+
+.. code-block:: text
+
+   eco: round 1, 49 endpoints under 5 ps, 374 cells swapped, worst 5.4 ps, 0 endpoints failing
+   eco: 5_1_grt.odb setup at slow in mode func, worst -29.1 ps, 2 endpoints failing, 8 pins over their slew limit
+
+The ECO's own session reads 5.4 ps after the swaps, and the report sessions, which load the
+written database, read -29.1 ps at ``u_engine_2/in_first`` and -25.7 ps at ``u_engine_3/in_first``.
+The cause of that 34.5 ps difference was not found. The path that is left runs from
+``u_crossbar/g_port[0].spine_q[637]`` (an LVT scan flip-flop at 107.6 ps, which the swaps leave
+alone) through a 31.3 fF wire that ``u_crossbar/wire16131`` drives, 75.3 ps and 226 ps of slew at
+its end, below the 320 ps limit that the slew repair works to:
+
+.. code-block:: text
+
+     1   31.3   17.8   31.0  762.1 v u_crossbar/wire16131/Y (BUFx12f_ASAP7_75t_SL)
+               226.3   75.3  837.5 v u_crossbar/wire16130/A (BUFx12f_ASAP7_75t_SL)
+     6   23.0   26.1   47.1  884.6 v u_crossbar/wire16130/Y (BUFx12f_ASAP7_75t_SL)
+               134.3   43.6  928.2 v u_crossbar/_49317_/B1 (OA22x2_ASAP7_75t_SL)
+
+The last routed ECO (``eco_last.tcl``, commit a8a1ab5) now puts a BUFx12f of SLVT halfway along
+each wire slower than 30 ps on a path that misses setup. Its selection, run alone on this
+database outside the flow, finds three wires on the two paths (41.6, 43.6 and 75.8 ps). The
+insertion has not run in the flow, and its gain is not measured.
+
+Detailed routing
+----------------
+
+``make top-route`` started at 14 threads on the second grt stage's database. The router now
+writes its markers after every iteration, and ``flow/scripts/drc_map.py`` bins them:
+
+.. code-block:: text
+
+   iteration   0       1
+   markers     88,645  42,240
+   run 40      87,494  41,957
+
+   5_route_drc.rpt-1.rpt: 33586 markers
+   by type:  Short 10000, Lef58EolKeepOut 10000, Metal Spacing 5924, Lef58SpacingEndOfLine 4040, ...
+   most crowded 20 um bins (x, y of the lower left corner):
+         0.0   100.0    4966  Short 1959, Lef58EolKeepOut 1537, Metal Spacing 518
+         0.0    80.0    4880  Short 1880, Lef58EolKeepOut 1605, Metal Spacing 522
+        60.0   140.0    2850  Short 1009, Lef58EolKeepOut 929, Metal Spacing 323
+
+The report holds at most 10,000 markers of a type, so the counts by place are a sample. Almost
+a third of the reported markers lie in the west column at y = 80 to 120 um, the strip end of the
+ingress registers, where run 39's router stalled. The chains at the pins did not clear it.
+
+Not run on this database: the ECO stages on the routed top, finish, sign-off of the top and the
+own checks. No layout picture was made of this run.

@@ -14,12 +14,11 @@ with 24 SRAM macros in all.
 The RTL on main differs from release 1.0 at the top level. The AXI4-Lite slave clears CTRL and
 its outputs in every reset, a joint one included, and takes the divider's phase from its toggle
 register, so its outputs are 0 from the first `s_axil_aclk` edge of a reset after power-on. Each
-engine has a store of two beats in front of it that both ports share, so that a port can send
-on while its frame waits for an engine that the other port holds. The testbench checks all of
-these. With contexts spread, the ports reach the 400G bound at 64, 80, 97 and 140 bytes, and fall
-short at 65 to 79 and 129 to 134 bytes (see the open items). The layout of this RTL has not been
-finished, so the layout figures below are release 1.0's, on the previous RTL, and the current top
-is not signed off. The engine's RTL did not change.
+engine has a store of two beats in front of it that both ports share. The testbench checks all
+of these. The top of this RTL has not been laid out to the end (see the open items), so the
+last finished layout is release 1.0's, of commit c72d9b9, the layout figures below are that
+run's, and the RTL on main is not the one laid out. The engine's RTL is unchanged, and its
+rebuild in run 41 gave release 1.0's engine figures exactly.
 
 Release 1.0 is run 22: `make signoff` from a clean checkout of commit c72d9b9 on an empty build.
 Both levels read **SIGNOFF PASS** from the project's sign-off command in that run, the engine
@@ -103,47 +102,29 @@ Closed:
   the steps run one after the other.
 
 Open (each with its figure in signoff/pending, or below):
-- The layout and sign-off of the current RTL. Run 39 (commit 1c871b1, runs/run35_39_top.rst)
-  was the first top of this RTL whose global routes and timing ECO left a database fit for
-  detailed routing: the clock trunk is routed first, on its own, on M6 and M7; the AXI4-Lite
-  port cells that placement left in the channel between the south engines move beside their
-  ports, and the 1.08 um margin beside the engines' outer edges is closed to routing; the ECO's
-  hold chains for engine pins stand outside the engine. Its detailed routing stalled: resumed
-  after five iterations, it stopped on DRT-1231, and a copy that first routed again the nets on
-  a pin away from its access points kept 44,703 markers after seven iterations and as many two
-  later, 86% of them in the west column, at the strip ends of the two ingress ports, where cells
-  covered 77 to 81% of the area and 6,626 BUFx2 hold cells stood on the stream inputs
-  (runs/run40_top.rst). Run 40 (commit 33784ce) repairs only setup in the tree stage, gives each
-  stream input one chain of the library's hold buffer HB4xp67 at its pin, in front of its port
-  buffer, which moves there (1,283 BUFx2 and 2,345 HB4xp67 in all), and lets the top's router
-  resume. Its global routes have zero overflow after 15 rounds; after the ECO on them setup reads
-  -8.1 ps at SS on three east-engine inputs, and hold -52.9 ps at FF on 85 endpoints in the
-  AXI4-Lite slave, whose setup slack allowed fewer cells than the ECO asked, and 10 pins are
-  over their slew limit. The densest bins of the west column fell to 67 to 72%. Run 40's router
-  left 87,494 markers after its first iteration (run 39: 120,234) and 11,455 after its seventh
-  (run 39: 43,010 after its fifth; run 20t: 2,708 after its seventh), falling 6 to 9% an
-  iteration at the end; it was stopped in its eighth and resumes from its snapshot. The 85
-  AXI4-Lite hold misses are left to the routed ECO. The ECO stages on the routed top, finish
-  and sign-off have not been run on this RTL. The trunk reaches the engine clock pins at
-  265 ps at SS on run 39's global routes (about 252 ps without the derate, against the plan's
-  240 ps); `check-clock-tree` has not run on this RTL, and the trunk's wide rule has not been
-  tried with the trunk routed first. The engine, rebuilt from an empty build in run 29, gives
-  run 26's sign-off figures exactly and passes every check that the listed `+test=small` miss
-  does not hold open.
-- 400G with spread contexts: the ports fall short of the bound at 65 to 79 and 129 to 134
-  bytes. The bench's sweep misses it at 65, 74, 75, 129 and 133 bytes (0.946, 0.953, 0.949,
-  0.972 and 0.986), so `+test=small` fails and sign-off's coverage, mutant and gate-level
-  checks cannot be judged on this RTL. A port has no cycle to spare at 65
-  to 74 bytes. It loses cycles when its beat finds the engine's two store entries full and when
-  all 16 of the engine's descriptor entries are held by frames whose results have not left it.
-  Four store entries reached 0.959 at worst (run 25's RTL) but put the top at 64,168 synthesized
-  cells, over the 54,000 that sign-off's size check allows, so the store is back at two (50,744
-  cells in run 26's synthesis, buffers included). Trial 31 (runs/trial31_throughput.rst) tried
-  32 descriptor entries and deeper or split stores on a scratch branch: the best change within
-  both size limits, three store entries for each port in front of each engine with 32
-  descriptor entries, reached 0.992, and only eight shared entries reached the bound, at 101,362
-  top cells against 54,000. With runs 25 and 26 that makes three attempts, and main keeps its
-  RTL.
+- The layout and sign-off of the top of main's RTL. Run 41 (flow at commit a8a1ab5,
+  runs/run41_top.rst) reached detailed routing. Its tree stage repairs hold but for the stream
+  inputs, whose chains of the library's hold buffer HB4xp67 the ECO on the global routes puts at
+  the port pins, in front of the port buffers. After that ECO global routing has zero overflow,
+  hold reads -6.6 ps at FF (5 endpoints in mode func, 8 in shift), 8 pins are over their slew
+  limit, and setup reads -29.1 ps at SS on `u_engine_2/in_first` and -25.7 ps on
+  `u_engine_3/in_first`, paths from the crossbar's spine register through a 75 ps wire. The
+  last routed ECO now buffers such wires halfway, which has not yet run in the flow. Detailed
+  routing left 42,240 markers after its second iteration, almost a third of the reported ones in
+  the west column at the ingress registers' strip end. The ECO stages on the routed top, finish,
+  sign-off, `check-clock-tree` and the other own checks have not run on this RTL. On run 39's
+  global routes the trunk reached the engine clock pins at about 252 ps without derate, against
+  the plan's 240 ps.
+- 400G with spread contexts: with both ports saturated, the ports fall short of the bound at 65
+  to 79 and 129 to 134 bytes (least 0.946 at 65 bytes), so `+test=small` fails and sign-off's
+  coverage, mutant and gate-level checks cannot be judged on this RTL. Beats lose cycles when
+  they find the engine's two store entries full, and when the engine's 16 descriptor entries are
+  held. Four attempts are on record. Deeper stores pass only at eight shared entries, at 101,362
+  top cells against the 54,000 that sign-off's size check allows (runs/trial31_throughput.rst).
+  Two beats a cycle into an engine with 32 descriptor entries meet the bound at the sweep's ten
+  sizes within both size limits, but still fall short at 73 and 74 bytes, fail `+test=owner`'s
+  setup and leave the engine's synthesized worst path at -206.6 ps
+  (runs/trial41_throughput.rst, patch kept, not applied).
 - `handoff-check`: the LEF and SDC checks pass, and the inputs are within its 10 ps but for one
   hold check at SS (`u_engine_3/in_data[293]`, 10.2 ps). The output arcs, as
   `write_timing_model` writes them, read 4.7 to 35.7 ps optimistic in setup and up to 21.7 ps
