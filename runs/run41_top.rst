@@ -131,5 +131,21 @@ The report holds at most 10,000 markers of a type, so the counts by place are a 
 a third of the reported markers lie in the west column at y = 80 to 120 um, the strip end of the
 ingress registers, where run 39's router stalled. The chains at the pins did not clear it.
 
+A count of the cells of the grt stage's database in the west column (x < 21.1 um) by 20 um of
+height, by a script outside the repository:
+
+.. code-block:: text
+
+   y (um)   cell area   scan flip-flops   HB4xp67   BUFx2   unit
+   80       66%         391               222       196     u_rx_ingress
+   100      71%         501               192       189     u_rx_ingress
+   180      70%         489               183       227     u_tx_ingress
+   200      35%         211               176       140     u_tx_ingress
+
+Each ingress keeps its two entries of 706 input bits there, and the port pins of the same bits
+spread over the same edge, so the chains at the pins share the bins with the registers. A fix
+needs more room for the ingress registers or fewer of them at the strip end, which changes the
+floorplan.
+
 Not run on this database: the ECO stages on the routed top, finish, sign-off of the top and the
 own checks. No layout picture was made of this run.
