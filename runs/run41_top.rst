@@ -111,25 +111,29 @@ insertion has not run in the flow, and its gain is not measured.
 Detailed routing
 ----------------
 
-``make top-route`` started at 14 threads on the second grt stage's database. The router now
-writes its markers after every iteration, and ``flow/scripts/drc_map.py`` bins them:
+``make top-route`` started at 14 threads on the second grt stage's database, beside CI at eight
+threads for its first hour. The router now writes its markers after every iteration, and
+``flow/scripts/drc_map.py`` bins them by 20 um:
 
 .. code-block:: text
 
-   iteration   0       1
-   markers     88,645  42,240
-   run 40      87,494  41,957
+   iteration   0       1       2       3       4       5
+   markers     88,645  42,240  40,037  17,941  14,091  12,590
+   run 40      87,494  41,957  38,873  17,135  13,425  12,211
 
-   5_route_drc.rpt-1.rpt: 33586 markers
-   by type:  Short 10000, Lef58EolKeepOut 10000, Metal Spacing 5924, Lef58SpacingEndOfLine 4040, ...
-   most crowded 20 um bins (x, y of the lower left corner):
-         0.0   100.0    4966  Short 1959, Lef58EolKeepOut 1537, Metal Spacing 518
-         0.0    80.0    4880  Short 1880, Lef58EolKeepOut 1605, Metal Spacing 522
-        60.0   140.0    2850  Short 1009, Lef58EolKeepOut 929, Metal Spacing 323
+   bin (x, y um)   after 2   after 3   after 4   after 5   cells there
+   0, 100          4,989     4,416     4,269     4,137      u_rx_ingress, 71% cell area
+   0, 80           4,481     3,817     3,631     3,530      u_rx_ingress, 66%
+   60, 140         2,696     2,701     2,457     2,370      u_crossbar's west end, 55%
 
-The report holds at most 10,000 markers of a type, so the counts by place are a sample. Almost
-a third of the reported markers lie in the west column at y = 80 to 120 um, the strip end of the
-ingress registers, where run 39's router stalled. The chains at the pins did not clear it.
+The reports after iterations 0 and 1 hold at most 10,000 markers of a type, and the later ones
+are complete. After the fifth iteration these three bins held 10,037 of the 12,590 markers
+(80%), mostly shorts and end-of-line keep-outs on M2 to M4, and they fall by only a few percent
+an iteration, while the rest of the top has cleared to a few hundred a bin. The router has
+stalled at the receive ingress's strip end and at the crossbar's west end, and more iterations
+will not clear them. The run was stopped 10 minutes into iteration 6, so that the session could end
+between runs. Its six snapshots stay in the build folder, but the stall needs a change at the
+floorplan, which restarts the top from there.
 
 A count of the cells of the grt stage's database in the west column (x < 21.1 um) by 20 um of
 height, by a script outside the repository:

@@ -591,6 +591,36 @@ corners. Runs used 8 threads for the engine and 4 to 8 for the top, and trials 4
      - 11,455 router markers after the seventh iteration (87,494 after the first); stopped in the eighth
      - 5,848 cells added by the ECO
      - run40_top.rst
+   * - 41
+     - ``csum_engine``
+     - rebuilt from an empty build on a new build machine (8 threads), to its abstract and sign-off
+     - +7.2 at SS (sign-off)
+     - not measured
+     - +5.9 at FF (sign-off)
+     - not measured
+     - 0
+     - 51,692 synthesized cells
+     - run41_top.rst
+   * - 41
+     - ``marina_csum``
+     - from synthesis on the new build machine; tree-stage hold repair with the stream inputs held; SLVT swaps again after the grt ECO's cells; detailed routing stalled and was stopped in its seventh iteration
+     - +8.6 after the setup swaps (-118.8 before); -61.5 after the grt ECO, then -29.1 with the later swaps (2 endpoints, ``in_first`` of the east engines); 8 slew pins
+     - not measured
+     - 817 buffers from the tree stage's repair; -6.6 at FF after the grt ECO (5 endpoints in func, 8 in shift)
+     - 0 (1,630,905 um)
+     - 12,590 router markers after the sixth iteration (88,645 after the first), 80% in three 20 um bins at the receive ingress and the crossbar's west end; stopped in the seventh
+     - 4,642 cells added by the grt ECO
+     - run41_top.rst
+   * - 41, trial
+     - both levels, RTL
+     - bench ``+test=small`` on scratch RTL: two beats a cycle into an engine, 32 descriptor entries; no layout
+     - -206.6 on the synthesized engine without wires
+     - not measured
+     - not run
+     - not run
+     - not run
+     - 52,212 top and 60,656 engine logic cells
+     - trial41_throughput.rst
    * - 31, trial
      - both levels, RTL
      - bench ``+test=small`` on scratch RTL: 32 descriptor entries, then deeper and split stores; no layout

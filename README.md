@@ -92,13 +92,9 @@ Closed:
   bad inputs, the engine through placement and scan stitching with its placed and floorplan
   checks, and `signoff run --early` at both levels, the engine's on its stitched database.
   The function checks accept only the failures that signoff/pending lists. `.ci/run` passed in
-  2,173 s (36 minutes) on a clean clone at commit 33784ce with eight threads at low priority,
-  beside the top's detailed routing on 14, in 2,056 s (34 minutes) at commit d8ac1ab with eight
-  threads and nothing beside it, in 1,842 s at commit 1c871b1 with six threads, beside the top's global routing and its
-  ECO, in 31 minutes at commit 53dd9ae with seven threads, beside the top's clock tree
-  and global routing, in 37 minutes at commit b845300 with six threads beside the top's global
-  routing and its ECO, and in 1,734 s (29 minutes) with eight threads and nothing beside it at
-  commit 3792b11, over the 20-minute aim. The mutant proofs take tens of GB, so
+  2,046 s (34 minutes) on a clean clone at commit a8a1ab5 with eight threads at low priority,
+  beside the top's detailed routing on 14, over the 20-minute aim; the later commits change
+  documents and the wording of one signoff/pending reason only. The mutant proofs take tens of GB, so
   the steps run one after the other.
 
 Open (each with its figure in signoff/pending, or below):
@@ -110,8 +106,9 @@ Open (each with its figure in signoff/pending, or below):
   limit, and setup reads -29.1 ps at SS on `u_engine_2/in_first` and -25.7 ps on
   `u_engine_3/in_first`, paths from the crossbar's spine register through a 75 ps wire. The
   last routed ECO now buffers such wires halfway, which has not yet run in the flow. Detailed
-  routing left 42,240 markers after its second iteration, almost a third of the reported ones in
-  the west column at the ingress registers' strip end. The ECO stages on the routed top, finish,
+  routing stalled: after six iterations 12,590 markers were left, 80% of them in three 20 um
+  bins, two at the receive ingress's registers at the west column's strip end (66 and 71% of the
+  area in cells) and one at the crossbar's west end, which need more room at the floorplan. The ECO stages on the routed top, finish,
   sign-off, `check-clock-tree` and the other own checks have not run on this RTL. On run 39's
   global routes the trunk reached the engine clock pins at about 252 ps without derate, against
   the plan's 240 ps.
