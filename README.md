@@ -98,7 +98,7 @@ Closed:
   the steps run one after the other.
 
 Open (each with its figure in signoff/pending, or below):
-- The layout and sign-off of the top of main's RTL. Run 41 (flow at commit a8a1ab5,
+- The layout and sign-off of the top of main's RTL. Run 41 (flow inputs of commit 951d036,
   runs/run41_top.rst) reached detailed routing. Its tree stage repairs hold but for the stream
   inputs, whose chains of the library's hold buffer HB4xp67 the ECO on the global routes puts at
   the port pins, in front of the port buffers. After that ECO global routing has zero overflow,
