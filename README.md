@@ -108,8 +108,9 @@ Open (each with its figure in signoff/pending, or below):
   last routed ECO now buffers such wires halfway, which has not yet run in the flow. Detailed
   routing stalled: after six iterations 12,590 markers were left, 80% of them in three 20 um
   bins, two at the receive ingress's registers at the west column's strip end (66 and 71% of the
-  area in cells) and one at the crossbar's west end, which need more room at the floorplan. The ECO stages on the routed top, finish,
-  sign-off, `check-clock-tree` and the other own checks have not run on this RTL. On run 39's
+  area in cells) and one at the crossbar's west end, which need more room at the floorplan. The
+  ECO stages on the routed top, finish, sign-off, `check-clock-tree` and the other own checks
+  have not run on this RTL. On run 39's
   global routes the trunk reached the engine clock pins at about 252 ps without derate, against
   the plan's 240 ps.
 - 400G with spread contexts: with both ports saturated, the ports fall short of the bound at 65
